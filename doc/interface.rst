@@ -10,23 +10,23 @@ address or resource. Numbers that the testbench needs are given here once.
 Sizes
 -----
 
-============================  ========  ==========================================
-name                          value     meaning
-============================  ========  ==========================================
-W                             64        beat width in bits (8 bytes)
-ports                         8         partitions ``u_port0`` to ``u_port7``
-classes                       2         TC0 and TC1
-queues per partition          16        one per output and class, ``q = 2*output + class``
-unit                          32 bytes  buffer allocation and link credit unit (4 beats)
-TC0 buffer per port           64 units  256 lines of 64 bits, two 128x64 macros
-TC1 buffer per port           32 units  128 lines of 64 bits, one 128x64 macro
-frame length                  1 to 288  bytes of L3 header, payload and end-to-end credits
-maximum frame                 36 beats  9 units
-staging FIFO                  48 beats  12 units, shared by both classes
-replay buffer                 256 lines 128 lines per class
-sequence numbers              5 bits    per class, at most 16 frames unacknowledged
-DeviceID table                128       entries of {valid, output port}
-============================  ========  ==========================================
+============================  ==========  ==========================================
+name                          value       meaning
+============================  ==========  ==========================================
+W                             64          beat width in bits (8 bytes)
+ports                         8           partitions ``u_port0`` to ``u_port7``
+classes                       2           TC0 and TC1
+queues per partition          16          one per output and class, ``q = 2*output + class``
+unit                          32 bytes    buffer allocation and link credit unit (4 beats)
+TC0 buffer per port           64 units    256 lines of 64 bits, two 128x64 macros
+TC1 buffer per port           32 units    128 lines of 64 bits, one 128x64 macro
+frame length                  1 to 288    bytes of L3 header, payload and end-to-end credits
+maximum frame                 36 beats    9 units
+staging FIFO                  48 beats    12 units, shared by both classes
+replay buffer                 256 lines   128 lines per class
+sequence numbers              5 bits      per class, at most 16 frames unacknowledged
+DeviceID table                128         entries of {valid, output port}
+============================  ==========  ==========================================
 
 Top ports
 ---------
