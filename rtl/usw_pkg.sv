@@ -53,8 +53,8 @@ package usw_pkg;
   localparam int COUNT_W = 32;
 
   // scan chains, set from the first synthesis
-  localparam int PORT_SCAN_CHAINS = 12;
-  localparam int TOP_SCAN_CHAINS = 8;
+  localparam int PORT_SCAN_CHAINS = 11;
+  localparam int TOP_SCAN_CHAINS = 12;
   localparam int SCAN_CHAINS = PORTS * PORT_SCAN_CHAINS + TOP_SCAN_CHAINS;
 
 endpackage

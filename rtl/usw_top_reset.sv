@@ -1,0 +1,64 @@
+module usw_top_reset #(
+  parameter int COPIES = 1
+) (
+  input  logic              clk,
+  input  logic              core_rst_n,
+  input  logic              axi_rst_n,
+  input  logic              test_mode,
+  input  logic              divider_held,
+  input  logic              cfg_phase,
+  output logic [COPIES-1:0] core_reset,
+  output logic              axi_reset
+);
+
+  // minimum lengths at the pins, in core_clk cycles: core_rst_n 2, and
+  // axi_rst_n 4 alone or at power-up, so that the ready outputs are low before
+  // a master that starts on the first cfg_clk edge after the release can use
+  // them; the synchronizers have no reset of their own
+
+  logic              core_synced;
+  logic [COPIES-1:0] core_copy;
+  logic              axi_synced;
+  logic              stretch_tail;
+  logic              stretch;
+
+  usw_reset_sync u_core_sync (
+    .clk       (clk),
+    .rst_n_in  (core_rst_n),
+    .test_mode (test_mode),
+    .rst_out   (core_synced)
+  );
+
+  // one register for each block, placed beside it, so that no reset net
+  // crosses the die within one cycle
+  always_ff @(posedge clk) begin
+    core_copy <= {COPIES{core_synced}};
+  end
+
+  assign core_reset = core_copy & {COPIES{~test_mode}};
+
+  usw_reset_sync u_axi_sync (
+    .clk       (clk),
+    .rst_n_in  (axi_rst_n),
+    .test_mode (test_mode),
+    .rst_out   (axi_synced)
+  );
+
+  // stretch over two cfg_clk edges once the divider runs; the registers move
+  // only between cfg_clk edges, so the register block samples them alike in
+  // the hardware and in a zero-delay simulation
+  always_ff @(posedge clk) begin
+    if (~cfg_phase) begin
+      if (axi_synced | divider_held) begin
+        stretch_tail <= 1'b1;
+        stretch <= 1'b1;
+      end else begin
+        stretch_tail <= 1'b0;
+        stretch <= stretch_tail;
+      end
+    end
+  end
+
+  assign axi_reset = stretch & ~test_mode;
+
+endmodule
