@@ -1,0 +1,50 @@
+# clock
+create_clock -name scan_clk -period 10000 [get_ports scan_clk]
+
+set_clock_uncertainty -setup 300 [get_clocks scan_clk]
+set_clock_uncertainty -hold 10 [get_clocks scan_clk]
+
+if {[info exists ::clock_tree_built] && $::clock_tree_built} {
+    set_propagated_clock [all_clocks]
+}
+
+# every clock mux passes scan_clk and the synchronized resets stay inactive
+set_case_analysis 1 [get_ports test_mode]
+# the chains shift on every scan_clk edge
+set_case_analysis 1 [get_ports scan_en]
+
+# drivers and loads
+set_driving_cell -lib_cell BUFx4_ASAP7_75t_L -pin Y [all_inputs]
+set_load 4 [all_outputs]
+
+# derates
+set_timing_derate -early 0.95 -cell_delay
+set_timing_derate -late 1.05 -cell_delay
+set_timing_derate -early 0.95 -net_delay
+set_timing_derate -late 1.05 -net_delay
+
+# the replay macro has a typical view only, so it gets twice the cells' derate
+set_timing_derate -early 0.90 -cell_delay [get_lib_cells */fakeram_256x64]
+set_timing_derate -late 1.10 -cell_delay [get_lib_cells */fakeram_256x64]
+
+source /opt/signoff/sdc.tcl
+
+# scan chains
+# the top gives each partition chain 40% of the period at its own ports, and
+# its wiring between port and partition pin up to 10% more, so half the period
+# lies outside the partition each way
+set scan_outside [at_mean_arrival scan_clk]
+set_input_delay {*}$scan_outside -max 5000 [get_ports {scan_in[*]}]
+set_input_delay {*}$scan_outside -min 0 [get_ports {scan_in[*]}]
+set_output_delay {*}$scan_outside -max 5000 [get_ports {scan_out[*]}]
+set_output_delay {*}$scan_outside -min 0 [get_ports {scan_out[*]}]
+
+# functional ports while shifting
+# they carry no test data, but every port is timed in every mode, so they get
+# the scan ports' budget
+set functional_inputs [delete_from_list [all_inputs] [get_ports {scan_clk scan_en test_mode scan_in[*] core_clk rx_clk tx_clk}]]
+set functional_outputs [delete_from_list [all_outputs] [get_ports {scan_out[*]}]]
+set_input_delay {*}$scan_outside -max 5000 $functional_inputs
+set_input_delay {*}$scan_outside -min 0 $functional_inputs
+set_output_delay {*}$scan_outside -max 5000 $functional_outputs
+set_output_delay {*}$scan_outside -min 0 $functional_outputs

@@ -1,0 +1,76 @@
+# floorplan
+set floorplan(shape) rectangle
+set floorplan(utilization) 0.64
+# height over width, as in the first cut of the outline
+set floorplan(aspect) [expr {100.0 / 86.0}]
+set floorplan(site) asap7sc7p5t
+set floorplan(core_margin) 1.08
+set floorplan(width_step) 0.432
+set floorplan(height_step) 0.54
+set floorplan(scan_twins) {
+  DFFHQNx1 SDFHx1 DFFHQNx2 SDFHx2 DFFHQNx3 SDFHx3
+  DFFLQNx1 SDFLx1 DFFLQNx2 SDFLx2 DFFLQNx3 SDFLx3
+}
+set floorplan(signal_layers) M2-M6
+set floorplan(clock_layers) M4-M6
+
+# pins
+set pins(vertical_layer) M5
+set pins(horizontal_layer) M4
+set pins(spacing_tracks) 2
+set pins(spread) 1.2
+set pins(outward) bottom
+set pins(inward) top
+set pins(receive) {rmmi_rx_data* rmmi_rx_flag* rx_clk rx_rst_n}
+set pins(transmit) {rmmi_tx_data* rmmi_tx_flag* tx_clk tx_rst_n}
+set pins(inward_groups) {
+  {bw_* rq_*}
+  {gr_* cfg_* st_* core_clk core_rst_n scan_clk scan_en test_mode scan_in* scan_out*}
+  {xo_* cr_*}
+}
+
+# macros
+set macros(replay_master) fakeram_256x64
+set macros(replay_side) right
+set macros(replay_centre) 0.45
+set macros(row_halo) 1.08
+set macros(hold_strip) 2.16
+set macros(tap_master) TAPCELL_ASAP7_75t_R
+set macros(tap_distance) 25
+set macros(row_min_width) 14
+
+# power grid
+set pdn(rails) {M1 M2}
+set pdn(rail_width) 0.018
+set pdn(rail_pitch) 0.54
+# straps twice as dense as the kit's example grid, for the partition's 0.5% share of the drop
+set pdn(straps) {
+  {M5 0.12 0.072 2.16 1.5}
+  {M6 0.288 0.096 4.32 1.504}
+}
+set pdn(connects) {{M1 M2} {M2 M5} {M5 M6}}
+set pdn(pin_layers) M6
+set pdn(macro_grids) {
+  {memories fakeram* {{M4 M5}}}
+}
+set pdn(macro_halo) 1.0
+
+# scan
+set scan(domains) {core_clk rx_clk tx_clk}
+set scan(max_length) 1400
+set scan(plain_flops) {D[FHL][FL]*}
+set scan(enable_port) scan_en
+set scan(sync_first_stage) {*.stage\[0\]*}
+set scan(band) 2.16
+set scan(buffer) BUFx2_ASAP7_75t_L
+
+# placement
+set place(density) 0.70
+set place(signal_layers) M2-M6
+set place(clock_layers) M4-M6
+set place(report_paths) 200
+# repair keeps to the flavours that synthesis maps to
+set place(dont_use) {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4* DFFLQx4* *_ASAP7_75t_R *_ASAP7_75t_SRAM}
+
+# abstract
+set abstract(top_layer) M6

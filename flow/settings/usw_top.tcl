@@ -1,0 +1,83 @@
+# floorplan
+set floorplan(shape) L
+set floorplan(site) asap7sc7p5t
+set floorplan(partition_master) usw_port
+set floorplan(buffer_master) fakeregfile_128x64
+# port number in partition and buffer instance names
+set floorplan(index_pattern) {(\d+)}
+set floorplan(south_ports) {0 1 2 3 4}
+set floorplan(north_ports) {5 6 7}
+set floorplan(channel) 10.0
+set floorplan(strip) 5.0
+set floorplan(edge) 5.0
+set floorplan(notch_width) 0.40
+set floorplan(notch_height) 0.45
+set floorplan(core_margin) 1.08
+set floorplan(centre_logic) {u_allocator.* u_crossbar.*}
+set floorplan(corner_logic) {u_axi_regs.* u_axi_core.* u_cfg_clock.* u_cfg_clock_mux.* u_core_clock_mux.*}
+set floorplan(scan_twins) {
+  DFFHQNx1 SDFHx1 DFFHQNx2 SDFHx2 DFFHQNx3 SDFHx3
+  DFFLQNx1 SDFLx1 DFFLQNx2 SDFLx2 DFFLQNx3 SDFLx3
+}
+set floorplan(signal_layers) M2-M7
+set floorplan(clock_layers) M4-M7
+set floorplan(width_step) 0.432
+set floorplan(height_step) 2.16
+
+# macros
+set macros(row_halo) 1.08
+set macros(tap_master) TAPCELL_ASAP7_75t_R
+set macros(tap_distance) 25
+set macros(row_min_width) 14
+set macros(logic_gap) 18.0
+set macros(partition_gap) 4.32
+set macros(guide_density) 0.5
+
+# pins
+set pins(vertical_layer) M5
+set pins(horizontal_layer) M4
+set pins(spacing_tracks) 2
+set pins(notch_tracks) 4
+set pins(notch_offset) 1.0
+set pins(notch_wall) {core_clk core_rst_n axi_rst_n cfg_phase s_axi_ar* s_axi_r*}
+set pins(notch_ledge) {s_axi_aw* s_axi_w* s_axi_b*}
+set pins(test) {scan_clk scan_en test_mode}
+set pins(east_test_ports) {3 4}
+set pins(notch_depth) 0.2
+
+# power grid
+set pdn(rails) {M1 M2}
+set pdn(rail_width) 0.018
+set pdn(rail_pitch) 0.54
+set pdn(straps) {
+  {M5 0.12 0.072 2.16 1.5}
+  {M6 0.288 0.096 4.32 1.504}
+  {M7 0.544 0.576 10.8 2.0}
+  {M8 1.6 1.6 21.6 4.0}
+  {M9 1.6 1.6 21.6 4.0}
+}
+# via arrays on M6 to M7 and M8 to M9 spaced apart for the deck's via spacing rules
+set pdn(connects) {{M1 M2} {M2 M5} {M5 M6} {M6 M7 0.078} {M7 M8} {M8 M9 0.114}}
+set pdn(pin_layers) M9
+set pdn(macro_grids) {
+  {memories fakeregfile* {{M4 M5}}}
+  {partitions usw_port {{M6 M7 0.078}}}
+}
+set pdn(macro_halo) 1.0
+
+# scan
+set scan(domains) {core_clk cfg_clk}
+set scan(max_length) 1400
+set scan(plain_flops) {D[FHL][FL]*}
+set scan(enable_port) scan_en
+set scan(sync_first_stage) {*.stage\[0\]*}
+set scan(band) 2.16
+set scan(buffer) BUFx2_ASAP7_75t_L
+
+# placement
+set place(density) 0.60
+set place(signal_layers) M2-M7
+set place(clock_layers) M4-M7
+set place(report_paths) 200
+# repair keeps to the flavours that synthesis maps to
+set place(dont_use) {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4* DFFLQx4* *_ASAP7_75t_R *_ASAP7_75t_SRAM}
