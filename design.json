@@ -1,0 +1,270 @@
+{
+ "top": "usw_top",
+ "files": [
+  "rtl/usw_pkg.sv",
+  "rtl/usw_allocator.sv",
+  "rtl/usw_axi_core.sv",
+  "rtl/usw_axi_regs.sv",
+  "rtl/usw_buffer_ram.sv",
+  "rtl/usw_cfg_clock.sv",
+  "rtl/usw_clock_gate.sv",
+  "rtl/usw_clock_mux.sv",
+  "rtl/usw_crc16.sv",
+  "rtl/usw_crossbar.sv",
+  "rtl/usw_fifo_side.sv",
+  "rtl/usw_input_buffer.sv",
+  "rtl/usw_lane_dist.sv",
+  "rtl/usw_lane_merge.sv",
+  "rtl/usw_link_control_beat.sv",
+  "rtl/usw_link_framer.sv",
+  "rtl/usw_link_packer.sv",
+  "rtl/usw_link_parser.sv",
+  "rtl/usw_link_replay_table.sv",
+  "rtl/usw_link_rx.sv",
+  "rtl/usw_link_stage.sv",
+  "rtl/usw_link_tx.sv",
+  "rtl/usw_port.sv",
+  "rtl/usw_probe.sv",
+  "rtl/usw_replay_ram.sv",
+  "rtl/usw_reset_sync.sv",
+  "rtl/usw_router.sv",
+  "rtl/usw_router_free_list.sv",
+  "rtl/usw_router_queues.sv",
+  "rtl/usw_router_table.sv",
+  "rtl/usw_rx_fifo.sv",
+  "rtl/usw_sync.sv",
+  "rtl/usw_top.sv",
+  "rtl/usw_top_divider.sv",
+  "rtl/usw_top_reset.sv",
+  "rtl/usw_tx_fifo.sv",
+  "tb/macros/fakeram_256x64.sv",
+  "tb/macros/fakeregfile_128x64.sv"
+ ],
+ "inc": [],
+ "clocks": [
+  {
+   "port": "core_clk",
+   "period_ns": 0.851,
+   "target_ns": 0.851
+  },
+  {
+   "port": "p0_rx_clk",
+   "period_ns": 3.43,
+   "target_ns": 3.43
+  },
+  {
+   "port": "p0_tx_clk",
+   "period_ns": 3.43,
+   "target_ns": 3.43
+  },
+  {
+   "port": "p1_rx_clk",
+   "period_ns": 3.43,
+   "target_ns": 3.43
+  },
+  {
+   "port": "p1_tx_clk",
+   "period_ns": 3.43,
+   "target_ns": 3.43
+  },
+  {
+   "port": "p2_rx_clk",
+   "period_ns": 3.43,
+   "target_ns": 3.43
+  },
+  {
+   "port": "p2_tx_clk",
+   "period_ns": 3.43,
+   "target_ns": 3.43
+  },
+  {
+   "port": "p3_rx_clk",
+   "period_ns": 3.43,
+   "target_ns": 3.43
+  },
+  {
+   "port": "p3_tx_clk",
+   "period_ns": 3.43,
+   "target_ns": 3.43
+  },
+  {
+   "port": "p4_rx_clk",
+   "period_ns": 3.43,
+   "target_ns": 3.43
+  },
+  {
+   "port": "p4_tx_clk",
+   "period_ns": 3.43,
+   "target_ns": 3.43
+  },
+  {
+   "port": "p5_rx_clk",
+   "period_ns": 3.43,
+   "target_ns": 3.43
+  },
+  {
+   "port": "p5_tx_clk",
+   "period_ns": 3.43,
+   "target_ns": 3.43
+  },
+  {
+   "port": "p6_rx_clk",
+   "period_ns": 3.43,
+   "target_ns": 3.43
+  },
+  {
+   "port": "p6_tx_clk",
+   "period_ns": 3.43,
+   "target_ns": 3.43
+  },
+  {
+   "port": "p7_rx_clk",
+   "period_ns": 3.43,
+   "target_ns": 3.43
+  },
+  {
+   "port": "p7_tx_clk",
+   "period_ns": 3.43,
+   "target_ns": 3.43
+  },
+  {
+   "port": "scan_clk",
+   "period_ns": null,
+   "target_ns": 10.0
+  }
+ ],
+ "reset": {
+  "port": "core_rst_n",
+  "active": "low",
+  "sync": false
+ },
+ "more_resets": [
+  {
+   "port": "axi_rst_n",
+   "active": "low",
+   "sync": false
+  },
+  {
+   "port": "p0_rx_rst_n",
+   "active": "low",
+   "sync": false
+  },
+  {
+   "port": "p0_tx_rst_n",
+   "active": "low",
+   "sync": false
+  },
+  {
+   "port": "p1_rx_rst_n",
+   "active": "low",
+   "sync": false
+  },
+  {
+   "port": "p1_tx_rst_n",
+   "active": "low",
+   "sync": false
+  },
+  {
+   "port": "p2_rx_rst_n",
+   "active": "low",
+   "sync": false
+  },
+  {
+   "port": "p2_tx_rst_n",
+   "active": "low",
+   "sync": false
+  },
+  {
+   "port": "p3_rx_rst_n",
+   "active": "low",
+   "sync": false
+  },
+  {
+   "port": "p3_tx_rst_n",
+   "active": "low",
+   "sync": false
+  },
+  {
+   "port": "p4_rx_rst_n",
+   "active": "low",
+   "sync": false
+  },
+  {
+   "port": "p4_tx_rst_n",
+   "active": "low",
+   "sync": false
+  },
+  {
+   "port": "p5_rx_rst_n",
+   "active": "low",
+   "sync": false
+  },
+  {
+   "port": "p5_tx_rst_n",
+   "active": "low",
+   "sync": false
+  },
+  {
+   "port": "p6_rx_rst_n",
+   "active": "low",
+   "sync": false
+  },
+  {
+   "port": "p6_tx_rst_n",
+   "active": "low",
+   "sync": false
+  },
+  {
+   "port": "p7_rx_rst_n",
+   "active": "low",
+   "sync": false
+  },
+  {
+   "port": "p7_tx_rst_n",
+   "active": "low",
+   "sync": false
+  }
+ ],
+ "bench": {
+  "top": "tb",
+  "files": [
+   "model/usw_ref.sv",
+   "tb/usw_tb_pkg.sv",
+   "tb/usw_tb.sv"
+  ],
+  "inc": [],
+  "data": [],
+  "seconds": 40,
+  "plusargs": [
+   "+test=workload",
+   "+test=latency",
+   "+test=lengths",
+   "+test=registers",
+   "+test=errors",
+   "+test=review",
+   "+test=resets",
+   "+test=resets_sweep"
+  ]
+ },
+ "spec": "doc/specification.rst",
+ "model": "model/usw_ref.sv",
+ "macros": [
+  "fakeregfile_128x64",
+  "fakeram_256x64"
+ ],
+ "platform": "asap7",
+ "flow": {
+  "config": "Makefile",
+  "sdc": [
+   "constraints/usw_top.func.sdc"
+  ]
+ },
+ "goal": {
+  "figure": null,
+  "claimed": null
+ },
+ "lineage": {
+  "kind": "own",
+  "documents": []
+ }
+}

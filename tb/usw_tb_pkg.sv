@@ -1,0 +1,780 @@
+package usw_tb_pkg;
+
+  timeunit 1ns;
+  timeprecision 1fs;
+
+  import usw_ref::*;
+
+  localparam int WINDOW = 16;
+  localparam logic [7:0] SYM_IDLE = 8'hBC;
+  localparam logic [7:0] SYM_SOF = 8'hFB;
+  localparam logic [7:0] SYM_EOF = 8'hFD;
+  localparam logic [7:0] SYM_AFC = 8'hF7;
+  localparam logic [7:0] SYM_NAC = 8'hFE;
+  localparam logic [7:0] SYM_INIT = 8'hF1;
+
+  // errors that the far end can put into one transmission of a frame
+  typedef enum int {
+    INJECT_NONE,
+    INJECT_CRC,
+    INJECT_DROP_DATA,
+    INJECT_DROP_EOF,
+    INJECT_SEQUENCE,
+    INJECT_DUPLICATE,
+    INJECT_SYMBOL
+  } inject_t;
+
+  typedef struct packed {
+    logic [7:0] flag;
+    logic [63:0] data;
+  } beat_t;
+
+  typedef struct {
+    realtime release_at;
+    int traffic_class;
+    int units;
+  } drain_t;
+
+  int unsigned error_count = 0;
+
+  function automatic void report_error(string message);
+    error_count++;
+    $error("%0.3f ns: %s", $realtime, message);
+  endfunction
+
+  class usw_tb_random;
+    bit [31:0] state;
+
+    function new(int unsigned seed);
+      state = seed ^ 32'h9e37_79b9;
+      if (state == 0) state = 32'h1234_5678;
+      void'(next());
+    endfunction
+
+    function bit [31:0] next();
+      state ^= state << 13;
+      state ^= state >> 17;
+      state ^= state << 5;
+      return state;
+    endfunction
+
+    // uniform in low to high inclusive
+    function int range(int low, int high);
+      return low + int'(next() % (high - low + 1));
+    endfunction
+
+    function bit chance(int percent);
+      return (next() % 100) < percent;
+    endfunction
+  endclass
+
+  function automatic logic [15:0] crc_byte(logic [15:0] crc, logic [7:0] value);
+    crc ^= {value, 8'h00};
+    for (int i = 0; i < 8; i++) crc = crc[15] ? ((crc << 1) ^ 16'h1021) : (crc << 1);
+    return crc;
+  endfunction
+
+  function automatic logic [15:0] crc_beat(logic [15:0] crc, logic [63:0] data, int count = 8);
+    for (int k = 0; k < count; k++) crc = crc_byte(crc, data[8*k+:8]);
+    return crc;
+  endfunction
+
+  // control beat with its CRC in bytes 6 and 7
+  function automatic beat_t control_beat(logic [7:0] symbol, logic [7:0] byte1, logic [7:0] byte2,
+                                         logic [7:0] byte3 = 0);
+    beat_t beat;
+    logic [15:0] crc;
+    beat.flag = 8'h01;
+    beat.data = {16'h0000, 8'h00, 8'h00, byte3, byte2, byte1, symbol};
+    if (symbol != SYM_IDLE) begin
+      crc = crc_beat(16'hffff, beat.data);
+      beat.data[63:48] = {crc[15:8], crc[7:0]};
+    end
+    return beat;
+  endfunction
+
+  function automatic beat_t idle_beat();
+    beat_t beat;
+    beat.flag = 8'h01;
+    beat.data = {56'h0, SYM_IDLE};
+    return beat;
+  endfunction
+
+  // one RMMI word: byte j is lane j mod 4, byte j div 4 of that lane
+  function automatic logic [143:0] pack_word(beat_t first, beat_t second);
+    logic [127:0] data;
+    logic [15:0] flag;
+    for (int j = 0; j < 16; j++) begin
+      beat_t beat = (j < 8) ? first : second;
+      data[32*(j%4)+8*(j/4)+:8] = beat.data[8*(j%8)+:8];
+      flag[4*(j%4)+(j/4)] = beat.flag[j%8];
+    end
+    return {flag, data};
+  endfunction
+
+  function automatic void unpack_word(logic [127:0] data, logic [15:0] flag, output beat_t first,
+                                      output beat_t second);
+    for (int j = 0; j < 16; j++) begin
+      if (j < 8) begin
+        first.data[8*j+:8] = data[32*(j%4)+8*(j/4)+:8];
+        first.flag[j] = flag[4*(j%4)+(j/4)];
+      end else begin
+        second.data[8*(j-8)+:8] = data[32*(j%4)+8*(j/4)+:8];
+        second.flag[j-8] = flag[4*(j%4)+(j/4)];
+      end
+    end
+  endfunction
+
+  class usw_tb_frame extends usw_ref_frame;
+    bit [4:0] sequence_number;
+    inject_t inject;
+
+    function new(int source, int traffic_class, int serial);
+      super.new(source, traffic_class, serial);
+      sequence_number = 0;
+      inject = INJECT_NONE;
+    endfunction
+  endclass
+
+  // far-end link partner of one port
+  class usw_tb_link;
+    int port;
+    usw_ref_switch model;
+    usw_tb_random random;
+
+    // timing of the far end, in its own clock cycles
+    int replay_timeout;
+    int afc_refresh;
+    int buffer_units [CLASSES];
+    realtime drain_delay;
+    bit drain_hold [CLASSES];
+
+    // link state
+    bit link_up;
+    bit init_received;
+    bit init_acknowledged;
+    int init_ack_sent;
+    bit restart_expected;
+    bit in_reset;
+    bit check_idle;
+    bit check_known;
+    bit trace;
+    int restarts;
+    realtime up_at;
+
+    // toward the switch
+    usw_tb_frame queue [CLASSES][$];
+    usw_tb_frame unacked [CLASSES][$];
+    bit [4:0] next_sequence [CLASSES];
+    bit [4:0] last_acknowledged [CLASSES];
+    bit [7:0] credit_count [CLASSES];
+    bit [7:0] charged [CLASSES];
+    bit credit_known [CLASSES];
+    bit replay_active [CLASSES];
+    int replay_position [CLASSES];
+    int cycles_since_progress [CLASSES];
+    beat_t beats [$];
+    beat_t control [$];
+    bit afc_pending [CLASSES];
+    int refresh_count;
+    bit pending_error [CLASSES];
+    usw_tb_frame error_frame [CLASSES];
+    int ignore_afc [CLASSES];
+    usw_tb_frame last_acknowledged_frame [CLASSES];
+    bit send_enable;
+    bit ghost_enable;
+    int ghost_serial;
+    bit first_beat_init;
+
+    // from the switch
+    bit frame_active;
+    beat_t frame_beats [$];
+    bit [4:0] expected_sequence [CLASSES];
+    bit [4:0] last_accepted [CLASSES];
+    bit [4:0] acknowledged_sent [CLASSES];
+    bit [4:0] last_received [CLASSES];
+    bit [4:0] highest_received [CLASSES];
+    bit received_any [CLASSES];
+    bit nac_pending [CLASSES];
+    int free_units [CLASSES];
+    int initial_units [CLASSES];
+    int freed_units [CLASSES];
+    drain_t drain [$];
+    int reject_next [CLASSES];
+    realtime suppress_afc_until [CLASSES];
+    int refresh_suppress [CLASSES];
+
+    // statistics
+    int frames_sent;
+    int frames_replayed;
+    int frames_received;
+    longint unsigned bytes_received;
+    int nacs_seen;
+    int nacs_sent;
+    int afcs_seen;
+    int replays_seen;
+    int duplicates_seen;
+    int inits_seen;
+    realtime latency_max;
+    realtime latency_sum;
+    int latency_count;
+    realtime first_received_at;
+    realtime last_received_at;
+
+    function new(int port, usw_ref_switch model, int unsigned seed);
+      this.port = port;
+      this.model = model;
+      random = new(seed * 8 + port + 1);
+      replay_timeout = 600;
+      afc_refresh = 96;
+      buffer_units[0] = 64;
+      buffer_units[1] = 32;
+      drain_delay = 0;
+      drain_hold[0] = 0;
+      drain_hold[1] = 0;
+      restart_expected = 1;
+      in_reset = 0;
+      check_idle = 0;
+      check_known = 0;
+      trace = 0;
+      restarts = 0;
+      send_enable = 1;
+      ghost_enable = 0;
+      ghost_serial = 0;
+      first_beat_init = 0;
+      frames_sent = 0;
+      frames_replayed = 0;
+      frames_received = 0;
+      bytes_received = 0;
+      nacs_seen = 0;
+      nacs_sent = 0;
+      afcs_seen = 0;
+      replays_seen = 0;
+      duplicates_seen = 0;
+      inits_seen = 0;
+      latency_max = 0;
+      latency_sum = 0;
+      latency_count = 0;
+      first_received_at = 0;
+      last_received_at = 0;
+      refresh_count = 0;
+      for (int c = 0; c < CLASSES; c++) begin
+        reject_next[c] = 0;
+        ignore_afc[c] = 0;
+        suppress_afc_until[c] = 0;
+        refresh_suppress[c] = 0;
+      end
+      clear_link();
+    endfunction
+
+    function string name();
+      return $sformatf("port %0d", port);
+    endfunction
+
+    // sequence numbers, replay and credits start again; frames not yet acknowledged may or may not have got through
+    function void clear_link();
+      link_up = 0;
+      init_received = 0;
+      init_acknowledged = 0;
+      init_ack_sent = 0;
+      beats.delete();
+      control.delete();
+      frame_active = 0;
+      frame_beats.delete();
+      drain.delete();
+      refresh_count = 0;
+      for (int c = 0; c < CLASSES; c++) begin
+        foreach (unacked[c][k]) model.frame_uncertain(unacked[c][k]);
+        unacked[c].delete();
+        next_sequence[c] = 0;
+        last_acknowledged[c] = 5'd31;
+        credit_count[c] = 0;
+        charged[c] = 0;
+        credit_known[c] = 0;
+        replay_active[c] = 0;
+        replay_position[c] = 0;
+        cycles_since_progress[c] = 0;
+        afc_pending[c] = 0;
+        pending_error[c] = 0;
+        error_frame[c] = null;
+        last_acknowledged_frame[c] = null;
+        expected_sequence[c] = 0;
+        last_accepted[c] = 5'd31;
+        acknowledged_sent[c] = 5'd31;
+        last_received[c] = 5'd31;
+        highest_received[c] = 5'd31;
+        received_any[c] = 0;
+        nac_pending[c] = 0;
+        free_units[c] = buffer_units[c];
+        initial_units[c] = buffer_units[c];
+        freed_units[c] = 0;
+      end
+    endfunction
+
+    // restart from this end, as after a reset of the far end alone
+    function void restart();
+      restarts++;
+      restart_expected = 1;
+      counter_slack();
+      model.output_uncertain(port);
+      clear_link();
+    endfunction
+
+    // events that a restart may cut off between counting and the line
+    function void counter_slack();
+      model.add_count(port, COUNT_CRC, 0, 1);
+      model.add_count(port, COUNT_NAC, 0, 2);
+      model.add_count(port, COUNT_REPLAY, 0, 2);
+    endfunction
+
+    // an acknowledged frame sent again with its old sequence number
+    function bit send_old_duplicate(int c);
+      usw_tb_frame frame = last_acknowledged_frame[c];
+      if (frame == null) return 0;
+      build_frame(frame, frame.sequence_number, INJECT_NONE);
+      return 1;
+    endfunction
+
+    function bit idle();
+      for (int c = 0; c < CLASSES; c++)
+        if (queue[c].size() > 0 || unacked[c].size() > 0) return 0;
+      return beats.size() == 0;
+    endfunction
+
+    function int queued();
+      return queue[0].size() + queue[1].size() + unacked[0].size() + unacked[1].size();
+    endfunction
+
+    function int available(int c);
+      bit [7:0] difference = credit_count[c] - charged[c];
+      if (!credit_known[c]) return 0;
+      return (difference >= 8'd128) ? int'(difference) - 256 : int'(difference);
+    endfunction
+
+    function void send(usw_tb_frame frame);
+      queue[frame.traffic_class].push_back(frame);
+    endfunction
+
+    // transmit toward the switch
+
+    function logic [143:0] transmit_word();
+      beat_t first = next_beat();
+      beat_t second = next_beat();
+      if (trace) $display("%0.3f ns %s -> %h/%h %h/%h", $realtime, name(), first.flag, first.data, second.flag,
+                          second.data);
+      service();
+      return pack_word(first, second);
+    endfunction
+
+    function void service();
+      if (!link_up) return;
+      for (int c = 0; c < CLASSES; c++) begin
+        if (unacked[c].size() > 0 && !replay_active[c]) begin
+          cycles_since_progress[c]++;
+          if (cycles_since_progress[c] > replay_timeout) begin
+            start_replay(c);
+            cycles_since_progress[c] = 0;
+          end
+        end
+      end
+      while (drain.size() > 0 && drain[0].release_at <= $realtime && !drain_hold[drain[0].traffic_class]) begin
+        drain_t entry = drain.pop_front();
+        free_units[entry.traffic_class] += entry.units;
+        freed_units[entry.traffic_class] += entry.units;
+        afc_pending[entry.traffic_class] = 1;
+      end
+      refresh_count++;
+      if (refresh_count >= afc_refresh) begin
+        refresh_count = 0;
+        afc_pending[0] = 1;
+        afc_pending[1] = 1;
+      end
+    endfunction
+
+    function void come_up();
+      link_up = 1;
+      restart_expected = 0;
+      up_at = $realtime;
+      afc_pending[0] = 1;
+      afc_pending[1] = 1;
+    endfunction
+
+    // flow control or data from the far end after our INIT shows that it came up
+    function bit far_end_up();
+      if (!link_up && init_received && init_ack_sent > 0) come_up();
+      return link_up;
+    endfunction
+
+    function void start_replay(int c);
+      replay_active[c] = unacked[c].size() > 0;
+      replay_position[c] = 0;
+    endfunction
+
+    function beat_t next_beat();
+      if (beats.size() > 0) return beats.pop_front();
+      if (!link_up) begin
+        if (in_reset && ghost_enable) return ghost_beat();
+        if (init_received) init_ack_sent++;
+        if (init_received && init_acknowledged && init_ack_sent > 2) come_up();
+        return control_beat(SYM_INIT, {7'd0, init_received}, 0);
+      end
+      if (in_reset && ghost_enable) return ghost_beat();
+      if (control.size() > 0) return control.pop_front();
+      for (int c = CLASSES - 1; c >= 0; c--)
+        if (afc_pending[c] && $realtime >= suppress_afc_until[c]) begin
+          afc_pending[c] = 0;
+          acknowledged_sent[c] = last_accepted[c];
+          return control_beat(SYM_AFC, c, last_accepted[c], 8'((initial_units[c] + freed_units[c]) % 256));
+        end
+      if (!send_enable) return idle_beat();
+      for (int c = CLASSES - 1; c >= 0; c--)
+        if (replay_active[c]) begin
+          usw_tb_frame frame = unacked[c][replay_position[c]];
+          replay_position[c]++;
+          if (replay_position[c] >= unacked[c].size()) replay_active[c] = 0;
+          frames_replayed++;
+          build_frame(frame, frame.sequence_number, INJECT_NONE);
+          return beats.pop_front();
+        end
+      for (int c = CLASSES - 1; c >= 0; c--)
+        if (queue[c].size() > 0 && unacked[c].size() < WINDOW && !pending_error[c] &&
+            available(c) >= queue[c][0].units()) begin
+          usw_tb_frame frame = queue[c].pop_front();
+          inject_t inject = frame.inject;
+          frame.sequence_number = next_sequence[c];
+          next_sequence[c]++;
+          charged[c] += 8'(frame.units());
+          if (unacked[c].size() == 0) cycles_since_progress[c] = 0;
+          unacked[c].push_back(frame);
+          frame.sent_at = $realtime;
+          void'(model.frame_in(frame));
+          frames_sent++;
+          if (inject != INJECT_NONE) begin
+            pending_error[c] = 1;
+            error_frame[c] = frame;
+            note_inject(inject);
+          end
+          build_frame(frame, frame.sequence_number, inject);
+          return beats.pop_front();
+        end
+      return idle_beat();
+    endfunction
+
+    // counters that the injection moves at this port
+    function void note_inject(inject_t inject);
+      case (inject)
+        INJECT_CRC: model.add_count(port, COUNT_CRC, 1, 1);
+        INJECT_DROP_DATA: model.add_count(port, COUNT_CRC, 0, 1);
+        INJECT_DROP_EOF: model.add_count(port, COUNT_CRC, 0, 2);
+        INJECT_SYMBOL: model.add_count(port, COUNT_CRC, 0, 1);
+        default: ;
+      endcase
+    endfunction
+
+    function void build_frame(usw_tb_frame frame, bit [4:0] sequence_number, inject_t inject);
+      beat_t sof;
+      beat_t eof;
+      beat_t data_beats [$];
+      logic [15:0] crc;
+      int length = frame.data.size();
+      int count = (length + 7) / 8;
+      bit [4:0] sent_sequence = (inject == INJECT_SEQUENCE) ? sequence_number + 5'd1 : sequence_number;
+      sof.flag = 8'h01;
+      sof.data = {40'h0, 3'b000, sent_sequence, 7'd0, 1'(frame.traffic_class), SYM_SOF};
+      crc = crc_beat(16'hffff, sof.data);
+      for (int b = 0; b < count; b++) begin
+        beat_t beat;
+        beat.flag = 8'h00;
+        beat.data = 0;
+        for (int k = 0; k < 8; k++) if (8 * b + k < length) beat.data[8*k+:8] = frame.data[8*b+k];
+        crc = crc_beat(crc, beat.data);
+        data_beats.push_back(beat);
+      end
+      eof.flag = 8'h01;
+      eof.data = {16'h0, 24'h0, 8'(length >> 8), 8'(length), SYM_EOF};
+      crc = crc_beat(crc, eof.data);
+      eof.data[63:48] = crc;
+      if (inject == INJECT_CRC) begin
+        int bit_number = random.range(0, 15);
+        eof.data[48+bit_number] ^= 1'b1;
+      end
+      if (inject == INJECT_SYMBOL) begin
+        int beat_number = random.range(0, count - 1);
+        int flag_number = random.range(1, 7);
+        data_beats[beat_number].flag[flag_number] = 1'b1;
+      end
+      if (inject == INJECT_DROP_DATA) begin
+        int beat_number = random.range(0, count - 1);
+        data_beats.delete(beat_number);
+      end
+      beats.push_back(sof);
+      foreach (data_beats[b]) beats.push_back(data_beats[b]);
+      if (inject != INJECT_DROP_EOF) beats.push_back(eof);
+      if (inject == INJECT_DUPLICATE) begin
+        beats.push_back(sof);
+        foreach (data_beats[b]) beats.push_back(data_beats[b]);
+        beats.push_back(eof);
+      end
+    endfunction
+
+    // a well-formed frame that the switch must never deliver, sent while its port is in reset
+    function beat_t ghost_beat();
+      usw_tb_frame frame = new(port, random.range(0, 1), -1);
+      ghost_serial++;
+      frame.data = new[random.range(1, 40)];
+      foreach (frame.data[i]) frame.data[i] = 8'(random.next());
+      frame.data[0][6:0] = 7'(random.range(0, 15));
+      build_frame(frame, next_sequence[frame.traffic_class], INJECT_NONE);
+      return beats.pop_front();
+    endfunction
+
+    // receive from the switch
+
+    function void receive_word(logic [127:0] data, logic [15:0] flag);
+      beat_t first;
+      beat_t second;
+      if (check_known && $isunknown({data, flag})) begin
+        report_error($sformatf("%s: unknown value on the transmit lanes", name()));
+        return;
+      end
+      unpack_word(data, flag, first, second);
+      if (in_reset) begin
+        if (check_idle && (first != idle_beat() || second != idle_beat()))
+          report_error($sformatf("%s: beats %h/%h %h/%h while the port is in reset, IDLE expected", name(),
+                                 first.flag, first.data, second.flag, second.data));
+        return;
+      end
+      if (trace) $display("%0.3f ns %s <- %h/%h %h/%h", $realtime, name(), first.flag, first.data, second.flag,
+                          second.data);
+      receive_beat(first);
+      receive_beat(second);
+    endfunction
+
+    function bit [15:0] control_crc(beat_t beat);
+      return crc_beat(16'hffff, {16'h0, beat.data[47:0]});
+    endfunction
+
+    function void receive_beat(beat_t beat);
+      logic [7:0] symbol = beat.data[7:0];
+      if (beat.flag != 8'h00 && beat.flag != 8'h01) begin
+        report_error($sformatf("%s: symbol error, flags %b", name(), beat.flag));
+        return;
+      end
+      if (frame_active) begin
+        if (beat.flag == 8'h00) begin
+          frame_beats.push_back(beat);
+          if (frame_beats.size() > 37) begin
+            report_error($sformatf("%s: frame longer than 36 data beats", name()));
+            frame_active = 0;
+          end
+          return;
+        end
+        if (symbol == SYM_EOF) begin
+          frame_beats.push_back(beat);
+          frame_active = 0;
+          receive_frame();
+          return;
+        end
+        report_error($sformatf("%s: frame interrupted by control symbol %h", name(), symbol));
+        frame_active = 0;
+      end
+      if (beat.flag == 8'h00) begin
+        report_error($sformatf("%s: data beat outside a frame", name()));
+        return;
+      end
+      case (symbol)
+        SYM_IDLE: begin
+          if (beat.data[63:8] != 0) report_error($sformatf("%s: IDLE with nonzero bytes %h", name(), beat.data));
+        end
+        SYM_SOF: begin
+          if (beat.data[63:24] != 0 || beat.data[15:9] != 0 || beat.data[23:21] != 0)
+            report_error($sformatf("%s: SOF with nonzero reserved bits %h", name(), beat.data));
+          frame_active = 1;
+          frame_beats.delete();
+          frame_beats.push_back(beat);
+        end
+        SYM_EOF: report_error($sformatf("%s: EOF outside a frame", name()));
+        SYM_AFC, SYM_NAC, SYM_INIT: begin
+          if (beat.data[63:48] != control_crc(beat)) begin
+            report_error($sformatf("%s: control beat %h with a bad CRC", name(), beat.data));
+            return;
+          end
+          case (symbol)
+            SYM_AFC: begin
+              if (beat.data[47:32] != 0 || beat.data[15:9] != 0 || beat.data[23:21] != 0)
+                report_error($sformatf("%s: AFC with nonzero reserved bits %h", name(), beat.data));
+              receive_afc(beat.data[8], beat.data[20:16], beat.data[31:24]);
+            end
+            SYM_NAC: begin
+              if (beat.data[47:24] != 0 || beat.data[15:9] != 0 || beat.data[23:21] != 0)
+                report_error($sformatf("%s: NAC with nonzero reserved bits %h", name(), beat.data));
+              receive_nac(beat.data[8], beat.data[20:16]);
+            end
+            default: begin
+              if (beat.data[47:16] != 0 || beat.data[15:9] != 0)
+                report_error($sformatf("%s: INIT with nonzero reserved bits %h", name(), beat.data));
+              receive_init(beat.data[8]);
+            end
+          endcase
+        end
+        default: report_error($sformatf("%s: unknown control symbol %h", name(), symbol));
+      endcase
+    endfunction
+
+    function void receive_init(bit far_has_ours);
+      inits_seen++;
+      if (link_up) begin
+        if (far_has_ours) return;
+        if (!restart_expected) report_error($sformatf("%s: the switch restarted the link unasked", name()));
+        restarts++;
+        counter_slack();
+        model.output_uncertain(port);
+        clear_link();
+      end
+      init_received = 1;
+      if (far_has_ours) init_acknowledged = 1;
+    endfunction
+
+    function void receive_afc(int c, bit [4:0] acknowledged, bit [7:0] count);
+      int step;
+      if (!far_end_up()) return;
+      afcs_seen++;
+      if (ignore_afc[c] > 0) begin
+        ignore_afc[c]--;
+        return;
+      end
+      step = int'(5'(acknowledged - last_acknowledged[c]));
+      if (step > unacked[c].size()) begin
+        report_error($sformatf("%s: AFC TC%0d acknowledges %0d, but only %0d frames after %0d are unacknowledged",
+                               name(), c, acknowledged, unacked[c].size(), last_acknowledged[c]));
+        return;
+      end
+      for (int k = 0; k < step; k++) begin
+        usw_tb_frame frame = unacked[c].pop_front();
+        model.frame_acknowledged(frame);
+        last_acknowledged_frame[c] = frame;
+        if (error_frame[c] == frame) begin
+          pending_error[c] = 0;
+          error_frame[c] = null;
+        end
+      end
+      if (step > 0) begin
+        last_acknowledged[c] = acknowledged;
+        cycles_since_progress[c] = 0;
+        replay_position[c] = (replay_position[c] > step) ? replay_position[c] - step : 0;
+        if (replay_active[c] && replay_position[c] >= unacked[c].size()) replay_active[c] = 0;
+      end
+      if (credit_known[c] && 8'(count - credit_count[c]) >= 8'd128)
+        report_error($sformatf("%s: credit count TC%0d went back from %0d to %0d", name(), c, credit_count[c], count));
+      credit_count[c] = count;
+      credit_known[c] = 1;
+      if (available(c) > BUFFER_UNITS[c])
+        report_error($sformatf("%s: the switch grants %0d units of TC%0d, more than its buffer", name(),
+                               available(c), c));
+    endfunction
+
+    function void receive_nac(int c, bit [4:0] expected);
+      int step;
+      if (!far_end_up()) return;
+      nacs_seen++;
+      model.add_count(port, COUNT_NAC, 1, 1);
+      step = int'(5'(expected - last_acknowledged[c])) - 1;
+      if (step < 0 || step > unacked[c].size())
+        report_error($sformatf("%s: NAC TC%0d expects %0d, outside the %0d frames sent after %0d", name(), c,
+                               expected, unacked[c].size(), last_acknowledged[c]));
+      start_replay(c);
+    endfunction
+
+    function void receive_frame();
+      beat_t sof = frame_beats[0];
+      beat_t eof = frame_beats[$];
+      int c = sof.data[8];
+      bit [4:0] sequence_number = sof.data[20:16];
+      int length = {eof.data[23:16], eof.data[15:8]};
+      int count = frame_beats.size() - 2;
+      logic [15:0] crc = 16'hffff;
+      byte unsigned data [];
+      usw_ref_frame frame;
+      int distance;
+      if (eof.data[47:24] != 0) report_error($sformatf("%s: EOF with nonzero reserved bytes %h", name(), eof.data));
+      if (length < 1 || length > MAX_FRAME_BYTES || count != (length + 7) / 8) begin
+        report_error($sformatf("%s: frame of %0d data beats says %0d bytes", name(), count, length));
+        return;
+      end
+      for (int b = 0; b <= count; b++) crc = crc_beat(crc, frame_beats[b].data);
+      crc = crc_beat(crc, {16'h0, eof.data[47:0]});
+      if (crc != eof.data[63:48]) begin
+        report_error($sformatf("%s: frame TC%0d seq %0d with a bad CRC", name(), c, sequence_number));
+        return;
+      end
+      data = new[length];
+      for (int i = 0; i < length; i++) data[i] = frame_beats[1 + i / 8].data[8*(i%8)+:8];
+      for (int i = length; i < 8 * count; i++)
+        if (frame_beats[1 + i / 8].data[8*(i%8)+:8] != 0)
+          report_error($sformatf("%s: nonzero pad byte %0d in a frame of %0d bytes", name(), i, length));
+      if (!far_end_up()) return;
+
+      // a replay starts where the sequence steps back; later frames of it may count too
+      if (received_any[c] && sequence_number != 5'(last_received[c] + 1)) begin
+        replays_seen++;
+        model.add_count(port, COUNT_REPLAY, 1, 1);
+      end else if (received_any[c] && 5'(sequence_number - highest_received[c] - 1) >= WINDOW) begin
+        model.add_count(port, COUNT_REPLAY, 0, 1);
+      end
+      if (!received_any[c] || 5'(sequence_number - highest_received[c] - 1) < WINDOW)
+        highest_received[c] = sequence_number;
+      last_received[c] = sequence_number;
+      received_any[c] = 1;
+
+      distance = int'(5'(sequence_number - expected_sequence[c]));
+      if (distance >= WINDOW) begin
+        duplicates_seen++;
+        afc_pending[c] = 1;
+        return;
+      end
+      if (distance != 0) begin
+        if (!nac_pending[c])
+          report_error($sformatf("%s: TC%0d seq %0d received while %0d was expected", name(), c, sequence_number,
+                                 expected_sequence[c]));
+        return;
+      end
+      if (int'(5'(sequence_number - acknowledged_sent[c] - 1)) >= WINDOW)
+        report_error($sformatf("%s: TC%0d seq %0d sent with %0d already unacknowledged", name(), c, sequence_number,
+                               WINDOW));
+      if (reject_next[c] > 0) begin
+        reject_next[c]--;
+        nac_pending[c] = 1;
+        nacs_sent++;
+        control.push_back(control_beat(SYM_NAC, c, expected_sequence[c]));
+        return;
+      end
+      nac_pending[c] = 0;
+      if (frame_units(length) > free_units[c])
+        report_error($sformatf("%s: frame of %0d units TC%0d with %0d units of credit", name(), frame_units(length),
+                               c, free_units[c]));
+      free_units[c] -= frame_units(length);
+      drain.push_back('{$realtime + drain_delay, c, frame_units(length)});
+      expected_sequence[c]++;
+      last_accepted[c] = sequence_number;
+      afc_pending[c] = 1;
+      frames_received++;
+      bytes_received += length;
+      if (first_received_at == 0) first_received_at = $realtime;
+      last_received_at = $realtime;
+      frame = model.frame_out(port, c, data, $realtime);
+      if (frame == null) begin
+        string text = "";
+        for (int i = 0; i < length && i < 12; i++) text = {text, $sformatf(" %02h", data[i])};
+        report_error($sformatf("%s: unexpected frame TC%0d of %0d bytes:%s", name(), c, length, text));
+        return;
+      end
+      if (frame.sent_at > 0) begin
+        realtime latency = $realtime - frame.sent_at;
+        latency_sum += latency;
+        latency_count++;
+        if (latency > latency_max) latency_max = latency;
+      end
+    endfunction
+  endclass
+
+endpackage
