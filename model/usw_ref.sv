@@ -95,15 +95,16 @@ package usw_ref;
     endfunction
 
     // routing at the frame's first transmission
+    // a dropped frame counts as dropped, not as accepted
     function int frame_in(usw_ref_frame frame);
       int device = frame.data[0] & 8'h7f;
-      count_high[frame.source][COUNT_ACCEPTED]++;
       if (!route_valid[device]) begin
         frame.output_port = -1;
         count_high[frame.source][COUNT_DROPPED]++;
         return -1;
       end
       frame.output_port = route_port[device];
+      count_high[frame.source][COUNT_ACCEPTED]++;
       expected[frame.output_port][frame.traffic_class][frame.source].push_back(frame);
       return frame.output_port;
     endfunction
@@ -112,10 +113,11 @@ package usw_ref;
     function void frame_acknowledged(usw_ref_frame frame);
       if (frame.acknowledged) return;
       frame.acknowledged = 1;
-      count_low[frame.source][COUNT_ACCEPTED]++;
       if (frame.output_port < 0) begin
         count_low[frame.source][COUNT_DROPPED]++;
         dropped_frames++;
+      end else begin
+        count_low[frame.source][COUNT_ACCEPTED]++;
       end
     endfunction
 

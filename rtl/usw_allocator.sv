@@ -208,8 +208,8 @@ module usw_allocator
           open     = head_valid[i][2*o+c] && !(masked[i][2*o+c] && head_tag[i][2*o+c] == granted_tag[i][2*o+c]) && link_up[o];
           far_ok   = far[o][c] >= FAR_W'(units);
           stage_ok = stage[o] >= units;
-          candidate_next[c][o][i]     = open;
-          eligible_next[c][o][i] = open && far_ok && stage_ok && (!reserved_next[c][o] || reserved_input_next[c][o][i]);
+          candidate_next[c][o][i] = open;
+          eligible_next[c][o][i]  = open && far_ok && stage_ok && (!reserved_next[c][o] || reserved_input_next[c][o][i]);
           if (c == 1) begin
             staging_short_next[o][i] = open && far_ok && !stage_ok;
           end
@@ -221,8 +221,8 @@ module usw_allocator
   // no reset: these follow registers that reset, one cycle later
   always_ff @(posedge clk) begin
     candidate     <= candidate_next;
-    eligible <= eligible_next;
-    staging_short     <= staging_short_next;
+    eligible      <= eligible_next;
+    staging_short <= staging_short_next;
   end
 
   // output side: round robin within each class
@@ -298,10 +298,10 @@ module usw_allocator
       start_bytes[i]  = '0;
       start_class[i]  = 1'b0;
       for (int o = 0; o < PORTS; o++) begin
-        in_outputs[i][o]             = grant_set[o][i];
-        in_queue[i][2*o+1]           = grant_set[o][i] && grant_tc1[o];
-        in_queue[i][2*o]             = grant_set[o][i] && !grant_tc1[o];
-        start_class[i]               = start_class[i] | (grant_set[o][i] && grant_tc1[o]);
+        in_outputs[i][o]   = grant_set[o][i];
+        in_queue[i][2*o+1] = grant_set[o][i] && grant_tc1[o];
+        in_queue[i][2*o]   = grant_set[o][i] && !grant_tc1[o];
+        start_class[i]     = start_class[i] | (grant_set[o][i] && grant_tc1[o]);
       end
       for (int q = 0; q < QUEUES; q++) begin
         start_unit[i]  = start_unit[i] | (head_unit[i][q] & {UNIT_W{in_queue[i][q]}});
@@ -325,14 +325,21 @@ module usw_allocator
   // counts
   always_comb begin
     for (int o = 0; o < PORTS; o++) begin
+      logic [STAGE_W+1:0] stage_debit;
+      logic [STAGE_W+1:0] stage_credit;
+
       for (int c = 0; c < CLASSES; c++) begin
-        logic [FAR_W+1:0] debit;
-        logic [FAR_W+1:0] credit;
-        debit  = (out_granted[o] && int'(grant_tc1[o]) == c) ? (FAR_W+2)'(out_units[o]) : '0;
-        credit = credit_far_valid[o][c] ? (FAR_W+2)'(credit_far_units[o][c]) : '0;
-        far_sum[o][c] = (FAR_W+2)'(far[o][c]) + credit - debit;
+        logic [FAR_W+1:0] far_debit;
+        logic [FAR_W+1:0] far_credit;
+        far_debit     = (out_granted[o] && int'(grant_tc1[o]) == c) ? (FAR_W+2)'(out_units[o]) : '0;
+        far_credit    = credit_far_valid[o][c] ? (FAR_W+2)'(credit_far_units[o][c]) : '0;
+        far_sum[o][c] = (FAR_W+2)'(far[o][c]) + far_credit - far_debit;
       end
-      stage_sum[o] = (STAGE_W+2)'(stage[o]) + ((credit_stage_valid[o] && link_up[o]) ? (STAGE_W+2)'(credit_stage_units[o]) : '0) - (out_granted[o] ? (STAGE_W+2)'(out_units[o]) : '0);
+
+      // staging returned while the link is down is dropped, because the count is reloaded when it comes up
+      stage_debit  = out_granted[o] ? (STAGE_W+2)'(out_units[o]) : '0;
+      stage_credit = (credit_stage_valid[o] && link_up[o]) ? (STAGE_W+2)'(credit_stage_units[o]) : '0;
+      stage_sum[o] = (STAGE_W+2)'(stage[o]) + stage_credit - stage_debit;
     end
   end
 
@@ -356,14 +363,14 @@ module usw_allocator
 
   // reservations: set by a credit-blocked choice, cleared by its grant
   always_comb begin
-    reserved_next = reserved;
+    reserved_next       = reserved;
     reserved_input_next = reserved_input;
     for (int o = 0; o < PORTS; o++) begin
       for (int c = 0; c < CLASSES; c++) begin
         if (!link_up[o]) begin
           reserved_next[c][o] = 1'b0;
         end else if (reserve[c][o]) begin
-          reserved_next[c][o] = 1'b1;
+          reserved_next[c][o]       = 1'b1;
           reserved_input_next[c][o] = choice[c][o];
         end else if (out_granted[o] && int'(grant_tc1[o]) == c && grant_set[o] == reserved_input[c][o]) begin
           reserved_next[c][o] = 1'b0;

@@ -51,9 +51,9 @@ module usw_fifo_side #(
   end
 
   // start and stop handshake
-  // a reset on either side reaches the other as ready going low, which stops it as its own reset would
-  // engaged shows that this side runs or has seen the other side ready, so it keeps no reset of its own
-  // a side starts only once the other is ready and engaged, and clears its pointer only while the other is not engaged, so the other side never runs across the jump
+  // a reset on either side reaches the other as ready going low, and engaged (running, or the other side seen ready) keeps no reset so that it outlives a short one
+  // a side starts once the other is ready and engaged, and clears its pointer only while the other is not engaged, so no side runs across the jump
+  // resets of 64 core_clk, 16 rx_clk or 16 tx_clk cycles leave both sides stopped at zero when they end, and shorter ones restart as cleanly but later
   assign clear = ~run & ~peer_engaged_sync;
   assign down = run & ~peer_ready_sync;
 

@@ -8,6 +8,7 @@ module usw_link_control_beat
   input  logic [SEQ_W-1:0] sequence_number,
   input  logic [7:0]       credit,
   input  logic             init_seen,
+  input  logic             init_up,
   output logic [W-1:0]     beat
 );
 
@@ -34,7 +35,7 @@ module usw_link_control_beat
       field2 = {3'd0, sequence_number};
     end else if (init) begin
       symbol = SYM_INIT;
-      field1 = {7'd0, init_seen};
+      field1 = {6'd0, init_up, init_seen};
     end
   end
 

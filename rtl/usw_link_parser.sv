@@ -26,6 +26,7 @@ module usw_link_parser
   output logic [SEQ_W-1:0]    control_sequence,
   output logic [7:0]          control_credit,
   output logic                control_init_seen,
+  output logic                control_init_up,
 
   output logic                error
 );
@@ -117,6 +118,7 @@ module usw_link_parser
   logic         mid_init;
   logic [15:0]  mid_crc_control;
   logic [7:0]   mid_credit;
+  logic         mid_up;
   logic         mid_stray;
 
   always_ff @(posedge clk) begin
@@ -141,6 +143,7 @@ module usw_link_parser
       mid_init <= 1'b0;
       mid_crc_control <= '0;
       mid_credit <= '0;
+      mid_up <= 1'b0;
       mid_stray <= 1'b0;
     end else begin
       mid_start <= 1'b0;
@@ -215,6 +218,7 @@ module usw_link_parser
         mid_class <= in_data[8];
         mid_sequence <= in_data[16+SEQ_W-1:16];
         mid_credit <= in_data[31:24];
+        mid_up <= in_data[9];
       end
       if ((state == IDLE && (in_is_data || in_is_eof)) || in_is_bad) begin
         mid_stray <= 1'b1;
@@ -251,6 +255,7 @@ module usw_link_parser
       control_sequence <= '0;
       control_credit <= '0;
       control_init_seen <= 1'b0;
+      control_init_up <= 1'b0;
       error <= 1'b0;
     end else begin
       frame_start <= mid_start;
@@ -276,6 +281,7 @@ module usw_link_parser
         control_sequence <= mid_sequence;
         control_credit <= mid_credit;
         control_init_seen <= mid_class;
+        control_init_up <= mid_up;
       end
     end
   end

@@ -33,7 +33,7 @@ module usw_link_replay_table
   output logic [$clog2(REPLAY_LINES_PER_CLASS)-1:0] lookup_line,
   output logic [LEN_W-1:0]  lookup_bytes,
 
-  output logic [CLASSES-1:0] room
+  output logic [CLASSES*8-1:0] free_lines
 );
 
   localparam int OFFSET_W = $clog2(REPLAY_LINES_PER_CLASS);
@@ -49,12 +49,12 @@ module usw_link_replay_table
   // region pointers
   for (genvar c = 0; c < CLASSES; c++) begin : g_class
     assign used[c] = head[c] - tail[c];
+    assign free_lines[c*8 +: 8] = 8'(REPLAY_LINES_PER_CLASS) - 8'(used[c]);
 
     always_ff @(posedge clk) begin
       if (rst || clear) begin
         head[c] <= '0;
         tail[c] <= '0;
-        room[c] <= 1'b0;
       end else begin
         if (write_valid && write_class == c) begin
           head[c] <= head[c] + 1'b1;
@@ -66,7 +66,6 @@ module usw_link_replay_table
             tail[c] <= {tail[c][OFFSET_W] ^ (first_line[c][release_index] < tail[c][OFFSET_W-1:0]), first_line[c][release_index]};
           end
         end
-        room[c] <= used[c] <= (OFFSET_W+1)'(REPLAY_LINES_PER_CLASS - MAX_FRAME_BEATS - 1);
       end
     end
 

@@ -35,7 +35,9 @@ module usw_link_rx
 
   // link state and requests toward the transmitter
   output logic                        link_up,
+  output logic                        init_send,
   output logic                        init_seen,
+  output logic                        init_answer,
   output logic                        ack_valid,
   output logic                        nac_valid,
   output logic                        peer_class,
@@ -49,10 +51,14 @@ module usw_link_rx
 );
 
   typedef enum logic [1:0] {
-    RESTART,
+    HOLD,
+    NONE,
     SEEN,
     UP
   } link_state_t;
+
+  // quiet time after a reset, longer than the round trip through both fifos
+  localparam int INIT_HOLD = 512;
 
   localparam int QUEUE_DEPTH = 8;
   localparam logic [1:0] EVENT_DATA = 2'd0;
@@ -75,6 +81,7 @@ module usw_link_rx
   logic [SEQ_W-1:0]    control_sequence;
   logic [7:0]          control_credit;
   logic                control_init_seen;
+  logic                control_init_up;
   logic                parse_error;
 
   usw_link_parser u_parser (
@@ -98,6 +105,7 @@ module usw_link_rx
     .control_sequence  (control_sequence),
     .control_credit    (control_credit),
     .control_init_seen (control_init_seen),
+    .control_init_up   (control_init_up),
     .error             (parse_error)
   );
 
@@ -110,38 +118,46 @@ module usw_link_rx
   end
 
   // link state
-  link_state_t link_state;
-  logic        restart;
-  logic        ready;
-  logic        peer_up;
-
-  assign restart = !link_ok || (link_state == UP && control_init && !control_init_seen);
-  assign ready = cfg_ready && rt_idle;
-  assign peer_up = (control_init && control_init_seen) || control_afc || control_nac;
+  link_state_t          link_state;
+  logic [$clog2(INIT_HOLD)-1:0] hold_count;
 
   always_ff @(posedge clk) begin
-    if (rst || restart) begin
-      link_state <= RESTART;
-      init_seen <= 1'b0;
+    if (rst || !link_ok) begin
+      link_state <= HOLD;
+      hold_count <= '0;
+      init_answer <= 1'b0;
     end else begin
+      init_answer <= 1'b0;
       case (link_state)
-        RESTART: begin
-          if (control_init) begin
+        HOLD: begin
+          hold_count <= hold_count + 1'b1;
+          if (hold_count == $clog2(INIT_HOLD)'(INIT_HOLD - 1)) begin
+            link_state <= NONE;
+          end
+        end
+        NONE: begin
+          if (control_init && !control_init_up) begin
             link_state <= SEEN;
           end
         end
         SEEN: begin
-          if (init_seen && peer_up) begin
+          // the credit count is loaded on entering up, so the router must have no frame in progress
+          if (control_init && control_init_seen && cfg_ready && rt_idle) begin
             link_state <= UP;
           end
         end
         default: begin
+          if (control_init && !control_init_seen) begin
+            link_state <= NONE;
+          end
+          init_answer <= control_init && control_init_seen && !control_init_up;
         end
       endcase
-      init_seen <= (link_state == SEEN || (link_state == RESTART && control_init)) && ready;
     end
   end
 
+  assign init_send = link_state == NONE || link_state == SEEN;
+  assign init_seen = link_state == SEEN;
   assign link_up = link_state == UP;
 
   // frame events in arrival order

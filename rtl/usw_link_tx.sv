@@ -27,7 +27,9 @@ module usw_link_tx
 
   // link state and requests from the receiver
   input  logic                        link_up,
+  input  logic                        init_send,
   input  logic                        init_seen,
+  input  logic                        init_answer,
   input  logic                        ack_valid,
   input  logic                        nac_valid,
   input  logic                        peer_class,
@@ -54,31 +56,33 @@ module usw_link_tx
   localparam int TIMER_W = $clog2(REPLAY_TIMEOUT);
   localparam int REFRESH_W = $clog2(AFC_REFRESH);
 
-  // staging
+  // staging, discarded while the top may not grant
   logic         stage_read;
-  logic         head_last;
-  logic         head_class;
-  logic [2:0]   head_bytes;
   logic [W-1:0] head_data;
-  logic [5:0]   stage_frames;
-  logic         stage_empty;
+  logic         head_valid;
+  logic         head_class;
+  logic [5:0]   head_last_beat;
+  logic [2:0]   head_last_bytes;
+  logic         head_fits;
+  logic         start_new;
 
   usw_link_stage u_stage (
-    .clk         (clk),
-    .rst         (rst),
-    .test_enable (test_enable),
-    .write_valid (xo_valid),
-    .write_last  (xo_last),
-    .write_class (xo_class),
-    .write_bytes (xo_bytes),
-    .write_data  (xo_data),
-    .read        (stage_read),
-    .head_last   (head_last),
-    .head_class  (head_class),
-    .head_bytes  (head_bytes),
-    .head_data   (head_data),
-    .frames      (stage_frames),
-    .empty       (stage_empty)
+    .clk              (clk),
+    .rst              (rst),
+    .test_enable      (test_enable),
+    .clear            (!cr_link_up),
+    .write_valid      (xo_valid && cr_link_up),
+    .write_last       (xo_last),
+    .write_class      (xo_class),
+    .write_bytes      (xo_bytes),
+    .write_data       (xo_data),
+    .read             (stage_read),
+    .head_data        (head_data),
+    .take_frame       (start_new),
+    .frame_valid      (head_valid),
+    .frame_class      (head_class),
+    .frame_last_beat  (head_last_beat),
+    .frame_last_bytes (head_last_bytes)
   );
 
   // frames are delimited by their last beat in staging
@@ -89,7 +93,7 @@ module usw_link_tx
   always_ff @(posedge clk) begin
     if (rst || !link_up) begin
       cr_link_up <= 1'b0;
-    end else if (xo_quiet && stage_empty) begin
+    end else if (xo_quiet) begin
       cr_link_up <= 1'b1;
     end
   end
@@ -108,41 +112,55 @@ module usw_link_tx
   logic [CLASSES-1:0] ack_hit;
   logic [CLASSES-1:0] replay_request;
   logic [CLASSES-1:0] timeout;
-  logic [CLASSES-1:0] room;
+  logic [CLASSES*8-1:0] free_lines;
+  logic [SEQ_W-1:0]   replay_offset_seq [CLASSES];
+  logic [SEQ_W-1:0]   lookup_sequence [CLASSES];
   logic [TIMER_W-1:0] timer [CLASSES];
   logic [REFRESH_W-1:0] refresh [CLASSES];
 
   for (genvar c = 0; c < CLASSES; c++) begin : g_window
     assign outstanding[c] = next_sequence[c] - oldest[c];
-    assign replay_live[c] = replaying[c] && replay_sequence[c] != next_sequence[c];
+    assign replay_offset_seq[c] = replay_sequence[c] - oldest[c];
+
+    // frames acknowledged since the replay passed them are skipped
+    assign lookup_sequence[c] = (replay_offset_seq[c] > outstanding[c]) ? oldest[c] : replay_sequence[c];
+    assign replay_live[c] = replaying[c] && outstanding[c] != '0 && replay_offset_seq[c] != outstanding[c];
     assign ack_hit[c] = ack_valid && peer_class == c && SEQ_W'(peer_sequence - oldest[c]) < outstanding[c];
     assign timeout[c] = timer[c] == TIMER_W'(REPLAY_TIMEOUT - 1);
     assign replay_request[c] = outstanding[c] != '0 && ((nac_valid && peer_class == c) || (timeout[c] && !ack_hit[c]));
   end
 
   // prepared control beat
+  logic         answer_pending;
   logic         control_valid;
   logic         control_init;
+  logic         control_answer;
+  logic         control_seen;
   logic         control_nac;
   logic         control_class;
   logic [W-1:0] control_beat;
   logic         choose_nac;
+  logic         choose_answer;
+  logic         choose_afc;
   logic         choose_class;
   logic [W-1:0] built_beat;
   logic [SEQ_W-1:0] built_sequence;
 
-  assign choose_nac = |nac_pending;
+  assign choose_nac = link_up && |nac_pending;
+  assign choose_answer = link_up && !choose_nac && answer_pending;
+  assign choose_afc = link_up && !choose_nac && !answer_pending && |afc_pending;
   assign choose_class = choose_nac ? nac_pending[1] : afc_pending[1];
   assign built_sequence = expected_sequence[choose_class*SEQ_W +: SEQ_W] - SEQ_W'(!choose_nac);
 
   usw_link_control_beat u_control (
-    .afc             (link_up && !choose_nac && |afc_pending),
-    .nac             (link_up && choose_nac),
-    .init            (!link_up),
+    .afc             (choose_afc),
+    .nac             (choose_nac),
+    .init            (!link_up || choose_answer),
     .beat_class      (choose_class),
     .sequence_number (built_sequence),
     .credit          (credit_count[choose_class*CREDIT_W +: CREDIT_W]),
-    .init_seen       (init_seen),
+    .init_seen       (init_seen || link_up),
+    .init_up         (link_up),
     .beat            (built_beat)
   );
 
@@ -150,12 +168,16 @@ module usw_link_tx
     if (rst) begin
       control_valid <= 1'b0;
       control_init <= 1'b0;
+      control_answer <= 1'b0;
+      control_seen <= 1'b0;
       control_nac <= 1'b0;
       control_class <= 1'b0;
       control_beat <= '0;
     end else begin
-      control_valid <= !link_up || choose_nac || |afc_pending;
-      control_init <= !link_up;
+      control_valid <= link_up ? (choose_nac || choose_answer || choose_afc) : init_send;
+      control_init <= !link_up || choose_answer;
+      control_answer <= choose_answer;
+      control_seen <= init_seen;
       control_nac <= choose_nac;
       control_class <= choose_class;
       control_beat <= built_beat;
@@ -167,6 +189,7 @@ module usw_link_tx
   logic                frame_class;
   logic [SEQ_W-1:0]    frame_sequence;
   logic [5:0]          frame_beats;
+  logic [5:0]          frame_last_beat;
   logic [LEN_W-1:0]    frame_bytes;
   logic [OFFSET_W-1:0] replay_offset;
   logic [5:0]          replay_left;
@@ -180,7 +203,6 @@ module usw_link_tx
   logic                replay_class;
   logic                send_control;
   logic                start_replay;
-  logic                start_new;
   logic                send_data;
   logic                send_end;
   logic                replay_start;
@@ -207,10 +229,20 @@ module usw_link_tx
   assign in_flight = 3'(stage_valid[0]) + 3'(stage_valid[1]) + 3'(stage_valid[2]);
   assign can_issue = packer_count + in_flight < 3'd4;
 
-  assign control_ready = control_valid && (control_init ? !link_up
-                         : control_nac ? nac_pending[control_class] : afc_pending[control_class]);
-  assign new_ready = cr_link_up && stage_frames != '0 && !replaying[head_class]
-                     && window_open[head_class] && room[head_class];
+  // a prepared beat goes out only while the state that chose it still holds
+  always_comb begin
+    if (control_answer) begin
+      control_ready = control_valid && link_up && answer_pending;
+    end else if (control_init) begin
+      control_ready = control_valid && !link_up && init_send && control_seen == init_seen;
+    end else if (control_nac) begin
+      control_ready = control_valid && link_up && nac_pending[control_class];
+    end else begin
+      control_ready = control_valid && link_up && afc_pending[control_class];
+    end
+  end
+
+  assign new_ready = cr_link_up && head_valid && head_fits && !replaying[head_class] && window_open[head_class];
   assign replay_class = replay_live[1];
   assign replay_ready = |replay_live;
 
@@ -271,7 +303,7 @@ module usw_link_tx
     end
   end
 
-  assign stage_read = send_data || (!cr_link_up && !stage_empty);
+  assign stage_read = send_data;
 
   always_ff @(posedge clk) begin
     if (rst || !link_up) begin
@@ -279,6 +311,7 @@ module usw_link_tx
       frame_class <= 1'b0;
       frame_sequence <= '0;
       frame_beats <= '0;
+      frame_last_beat <= '0;
       frame_bytes <= '0;
       replay_offset <= '0;
       replay_left <= '0;
@@ -294,20 +327,21 @@ module usw_link_tx
           if (start_replay) begin
             mode <= REPLAY_START;
             frame_class <= replay_class;
-            frame_sequence <= replay_sequence[replay_class];
+            frame_sequence <= lookup_sequence[replay_class];
           end else if (start_new) begin
             mode <= NEW_DATA;
             frame_class <= head_class;
             frame_sequence <= next_sequence[head_class];
             frame_beats <= '0;
+            frame_last_beat <= head_last_beat;
+            frame_bytes <= {head_last_beat, head_last_bytes} + LEN_W'(1);
           end
         end
         NEW_DATA: begin
           if (send_data) begin
             frame_beats <= frame_beats + 6'd1;
-            if (head_last) begin
+            if (frame_beats == frame_last_beat) begin
               mode <= NEW_END;
-              frame_bytes <= {frame_beats, head_bytes} + LEN_W'(1);
             end
           end
         end
@@ -348,15 +382,17 @@ module usw_link_tx
       cr_stage_valid <= 1'b0;
       cr_stage_units <= '0;
     end else begin
-      cr_stage_valid <= send_data && head_last;
-      cr_stage_units <= 4'(frame_beats >> 2) + 4'd1;
+      cr_stage_valid <= send_data && frame_beats == frame_last_beat;
+      cr_stage_units <= 4'(frame_last_beat >> 2) + 4'd1;
     end
   end
 
   // class state updates
-  logic replay_busy [CLASSES];
+  logic               replay_busy [CLASSES];
+  logic [CLASSES-1:0] afc_sent;
 
   for (genvar c = 0; c < CLASSES; c++) begin : g_class
+    assign afc_sent[c] = send_control && !control_nac && !control_init && control_class == c;
     assign replay_busy[c] = (start_replay && replay_class == c)
                             || ((mode == REPLAY_START || mode == REPLAY_DATA || mode == REPLAY_END) && frame_class == c);
 
@@ -408,10 +444,9 @@ module usw_link_tx
         nac_pending[c] <= 1'b0;
         refresh[c] <= '0;
       end else begin
-        afc_pending[c] <= afc_due[c] || refresh[c] == REFRESH_W'(AFC_REFRESH - 1)
-                          || (afc_pending[c] && !(send_control && !control_nac && control_class == c));
+        afc_pending[c] <= afc_due[c] || refresh[c] == REFRESH_W'(AFC_REFRESH - 1) || (afc_pending[c] && !afc_sent[c]);
         nac_pending[c] <= nac_due[c] || (nac_pending[c] && !(send_control && control_nac && control_class == c));
-        if (send_control && !control_nac && control_class == c) begin
+        if (afc_sent[c]) begin
           refresh[c] <= '0;
         end else if (refresh[c] != REFRESH_W'(AFC_REFRESH - 1)) begin
           refresh[c] <= refresh[c] + 1'b1;
@@ -420,6 +455,31 @@ module usw_link_tx
     end
 
     assert property (@(posedge clk) disable iff (rst) outstanding[c] <= SEQ_W'(WINDOW));
+    logic [SEQ_W-1:0] lookup_offset;
+    logic             lookup_held;
+
+    assign lookup_offset = lookup_sequence[c] - oldest[c];
+    assign lookup_held = lookup_offset < outstanding[c];
+
+    assert property (@(posedge clk) disable iff (rst) !(start_replay && replay_class == c) || lookup_held);
+  end
+
+  // one answer to each init from a far end that has not gone up
+  always_ff @(posedge clk) begin
+    if (rst || !link_up) begin
+      answer_pending <= 1'b0;
+    end else begin
+      answer_pending <= init_answer || (answer_pending && !(send_control && control_answer));
+    end
+  end
+
+  // head frame fits its class region, checked against the lines written up to the previous cycle
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      head_fits <= 1'b0;
+    end else begin
+      head_fits <= head_valid && free_lines[head_class*8 +: 8] > 8'(head_last_beat);
+    end
   end
 
   always_ff @(posedge clk) begin
@@ -462,10 +522,10 @@ module usw_link_tx
     .release_index (release_next[3:0]),
     .lookup_valid  (start_replay),
     .lookup_class  (replay_class),
-    .lookup_index  (replay_sequence[replay_class][3:0]),
+    .lookup_index  (lookup_sequence[replay_class][3:0]),
     .lookup_line   (lookup_line),
     .lookup_bytes  (lookup_bytes),
-    .room          (room)
+    .free_lines    (free_lines)
   );
 
   // replay macro

@@ -131,7 +131,9 @@ module usw_port
   logic [CLASSES*7-1:0]        rt_free_units;
   logic                        rt_idle;
   logic                        link_up;
+  logic                        init_send;
   logic                        init_seen;
+  logic                        init_answer;
   logic                        ack_valid;
   logic                        nac_valid;
   logic                        peer_class;
@@ -306,7 +308,9 @@ module usw_port
     .cr_far_valid      (far_valid),
     .cr_far_units      (far_units),
     .link_up           (link_up),
+    .init_send         (init_send),
     .init_seen         (init_seen),
+    .init_answer       (init_answer),
     .ack_valid         (ack_valid),
     .nac_valid         (nac_valid),
     .peer_class        (peer_class),
@@ -337,7 +341,9 @@ module usw_port
     .txw_flag          (txw_flag),
     .txw_ready         (txw_ready),
     .link_up           (link_up),
+    .init_send         (init_send),
     .init_seen         (init_seen),
+    .init_answer       (init_answer),
     .ack_valid         (ack_valid),
     .nac_valid         (nac_valid),
     .peer_class        (peer_class),

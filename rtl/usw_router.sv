@@ -335,5 +335,4 @@ module usw_router
     !commit_valid || ((frame_class ? !tc1_free_map[frame_first[4:0]] : !tc0_free_map[frame_first])));
   a_units: assert property (@(posedge clk) disable iff (rst) frame_units <= 4'(MAX_FRAME_UNITS));
 
-
 endmodule

@@ -121,5 +121,4 @@ module usw_router_free_list
   a_count_map: assert property (@(posedge clk) disable iff (rst)
     count == (UNIT_W+1)'($countones(free_map)) + (UNIT_W+1)'(avail_valid));
 
-
 endmodule

@@ -289,5 +289,4 @@ module usw_router_queues
     !push_go || (!(rq_valid[push_queue] && head_unit[push_queue] == push_unit)));
   a_list_head: assert property (@(posedge clk) disable iff (rst) (list_valid & ~rq_valid) == '0);
 
-
 endmodule

@@ -19,7 +19,7 @@ module usw_top_reset #(
   logic              core_synced;
   logic [COPIES-1:0] core_copy;
   logic              axi_synced;
-  logic              stretch_tail;
+  logic [1:0]        stretch_tail;
   logic              stretch;
 
   usw_reset_sync u_core_sync (
@@ -44,17 +44,19 @@ module usw_top_reset #(
     .rst_out   (axi_synced)
   );
 
-  // stretch over two cfg_clk edges once the divider runs; the registers move
-  // only between cfg_clk edges, so the register block samples them alike in
-  // the hardware and in a zero-delay simulation
+  // stretch over three steps, each between two cfg_clk edges, so that the
+  // register block, which takes the reset through one more cfg_clk register,
+  // is in reset at two cfg_clk edges or more once the divider runs; moving
+  // only between cfg_clk edges, the registers are sampled alike in the
+  // hardware and in a zero-delay simulation
   always_ff @(posedge clk) begin
     if (~cfg_phase) begin
       if (axi_synced | divider_held) begin
-        stretch_tail <= 1'b1;
+        stretch_tail <= 2'b11;
         stretch <= 1'b1;
       end else begin
-        stretch_tail <= 1'b0;
-        stretch <= stretch_tail;
+        stretch_tail <= {1'b0, stretch_tail[1]};
+        stretch <= stretch_tail[0];
       end
     end
   end

@@ -283,7 +283,10 @@ module tb;
     while (!(address_done && data_done)) begin
       cfg_edge();
       if (axi_rst_n !== 1'b1) break;
-      if (seen_bvalid === 1'b1) report_error($sformatf("AXI: bvalid before the write to %h was taken", address));
+      if (seen_bvalid === 1'b1) begin
+        report_error($sformatf("AXI: bvalid before the write to %h was taken", address));
+        break;
+      end
       if (!address_done && seen_awready === 1'b1) begin
         address_done = 1;
         s_axi_awvalid = 0;
@@ -345,7 +348,10 @@ module tb;
     while (axi_rst_n === 1'b1) begin
       cfg_edge();
       if (axi_rst_n !== 1'b1) break;
-      if (seen_rvalid === 1'b1) report_error($sformatf("AXI: rvalid before the read of %h was taken", address));
+      if (seen_rvalid === 1'b1) begin
+        report_error($sformatf("AXI: rvalid before the read of %h was taken", address));
+        break;
+      end
       if (seen_arready === 1'b1) break;
       if (++cycles > 2000) begin
         report_error($sformatf("AXI: read of %h not taken", address));
@@ -477,7 +483,7 @@ module tb;
   task automatic write_route(int device, bit valid, int port);
     expect_write(device_address(device), {valid, 28'(traffic.next()), 3'(port)});
     master_valid[device] = valid;
-    master_port[device] = valid ? port : 0;
+    master_port[device] = port;
     model.set_route(device, valid, port);
   endtask
 
@@ -546,6 +552,8 @@ module tb;
     logic [1:0] response;
     forever begin
       axi_read(ADDRESS_STATUS, value, response);
+      if (response === OKAY && value[0] === 1'b0 && value[15:8] !== 8'h00)
+        report_error($sformatf("STATUS %h: a link is up before the tables are written", value));
       if (response === OKAY && value[0] === 1'b1 && value[15:8] === links_expected) break;
       if ($realtime - start > timeout) begin
         report_error($sformatf("STATUS stays %h with response %0d", value, response));
@@ -598,11 +606,24 @@ module tb;
       end
   endtask
 
-  // resets
-  task automatic port_reset(int port, bit transmit_side, realtime length = PORT_RESET_NS);
+  // resets: the far end learns of them only from the switch's INIT after its quiet time
+  localparam int INIT_HOLD_CYCLES = 512;
+
+  function automatic void reset_starts(int port);
     links[port].restart_expected = 1;
+    links[port].awaiting_restart = 1;
     links[port].in_reset = 1;
     model.output_uncertain(port);
+  endfunction
+
+  function automatic void reset_ends(int port);
+    links[port].check_idle = 0;
+    links[port].in_reset = 0;
+    links[port].quiet_until = $realtime + (INIT_HOLD_CYCLES - 8) * core_period;
+  endfunction
+
+  task automatic port_reset(int port, bit transmit_side, realtime length = PORT_RESET_NS);
+    reset_starts(port);
     if (transmit_side) tx_rst_n[port] = 0;
     else rx_rst_n[port] = 0;
     if (length > PORT_SETTLE_NS) begin
@@ -612,29 +633,20 @@ module tb;
     end else begin
       #(length);
     end
-    links[port].check_idle = 0;
     if (transmit_side) tx_rst_n[port] = 1;
     else rx_rst_n[port] = 1;
-    links[port].in_reset = 0;
-    links[port].restart();
+    reset_ends(port);
   endtask
 
   task automatic core_reset(realtime length = CORE_RESET_NS);
-    foreach (links[p]) begin
-      links[p].restart_expected = 1;
-      links[p].in_reset = 1;
-    end
+    foreach (links[p]) reset_starts(p);
     core_rst_n = 0;
     model.core_reset();
     #(PORT_SETTLE_NS);
     foreach (links[p]) links[p].check_idle = 1;
     #(length - PORT_SETTLE_NS);
-    foreach (links[p]) links[p].check_idle = 0;
     core_rst_n = 1;
-    foreach (links[p]) begin
-      links[p].in_reset = 0;
-      links[p].restart();
-    end
+    foreach (links[p]) reset_ends(p);
     copy_master_table();
   endtask
 
@@ -652,8 +664,7 @@ module tb;
     foreach (links[p]) begin
       rx_rst_n[p] = 0;
       tx_rst_n[p] = 0;
-      links[p].in_reset = 1;
-      links[p].restart_expected = 1;
+      reset_starts(p);
     end
     #(length);
     core_rst_n = 1;
@@ -661,8 +672,7 @@ module tb;
     foreach (links[p]) begin
       rx_rst_n[p] = 1;
       tx_rst_n[p] = 1;
-      links[p].in_reset = 0;
-      links[p].restart();
+      reset_ends(p);
     end
     forget_master_table();
     copy_master_table();
@@ -880,7 +890,7 @@ module tb;
     expect_read(ADDRESS_PROBE_STALL, 0);
 
     // the master table reads back invalid after power-up
-    for (int d = 0; d < DEVICES; d += 9) expect_read(device_address(d), 0);
+    for (int d = 0; d < DEVICES; d += 9) expect_read(device_address(d), 0, OKAY, 32'hffff_fff8);
 
     // every entry written with noise in the unused bits, then read back
     for (int d = 0; d < DEVICES; d++) begin
@@ -888,7 +898,7 @@ module tb;
       int port = traffic.range(0, PORTS - 1);
       expect_write(device_address(d), {valid, 28'(traffic.next()), 3'(port)});
       master_valid[d] = valid;
-      master_port[d] = valid ? port : 0;
+      master_port[d] = port;
     end
     for (int d = 0; d < DEVICES; d++) expect_read(device_address(d), {master_valid[d], 28'h0, 3'(master_port[d])});
     copy_master_table();
@@ -1211,6 +1221,7 @@ module tb;
   task automatic test_resets();
     logic [1:0] response;
     start_up();
+    foreach (links[p]) links[p].ghost_enable = 1;
     feed_length_min = 1;
     feed_length_max = 288;
     feed_tc1_percent = 30;
@@ -1242,7 +1253,7 @@ module tb;
         expect_read(ADDRESS_ID, ID_VALUE);
       end
     join
-    for (int d = 0; d < 2 * PORTS; d++) expect_read(device_address(d), 0);
+    for (int d = 0; d < 2 * PORTS; d++) expect_read(device_address(d), 0, OKAY, 32'hffff_fff8);
     #300;
     rewrite_routes();
 
@@ -1290,6 +1301,7 @@ module tb;
     logic [1:0] response;
     logic [31:0] value;
     start_up();
+    foreach (links[p]) links[p].ghost_enable = 1;
     feed_length_min = 1;
     feed_length_max = 120;
     feed_tc1_percent = 30;
@@ -1357,13 +1369,60 @@ module tb;
           expect_read(ADDRESS_ID, ID_VALUE);
         end
       join
-      expect_read(device_address(30), 0);
-      expect_read(device_address(3), 0);
+      expect_read(device_address(30), 0, OKAY, 32'hffff_fff8);
+      expect_read(device_address(3), 0, OKAY, 32'hffff_fff8);
     end
     read_register(ADDRESS_STATUS, value);
     if (value[0] !== 1'b1) report_error("READY fell after an AXI reset alone");
     rewrite_routes();
     #300;
+    stop_feeding();
+    end_of_run();
+  endtask
+
+  // counterexamples of the link models, each as a directed case
+  task automatic test_protocol();
+    usw_tb_frame frames [$];
+    start_up();
+    feed_length_min = 1;
+    feed_length_max = 96;
+    feed_tc1_percent = 30;
+    feed_depth = 2;
+    start_feeding();
+    #200;
+
+    // stale-afc-up: port 1 in SEEN gets AFC and frames but never our INIT with SEEN set
+    links[1].stale_mode = 1;
+    links[1].restart();
+
+    // stale-init-up: stale INIT beats at port 2 while the switch is quiet after a reset, then INIT with UP set
+    links[2].stale_mode = 2;
+    links[2].ghost_enable = 1;
+    fork
+      port_reset(2, 0);
+    join_none
+
+    // staged-overrun: port 3 stops acknowledging, so frames wait in staging; it restarts with two units
+    links[3].suppress_afc_until[0] = $realtime + 100000;
+    links[3].suppress_afc_until[1] = $realtime + 100000;
+    frames.delete();
+    for (int k = 0; k < 40; k++) frames.push_back(send(k % PORTS, k % 2, 3, traffic.range(1, 32)));
+    #700;
+    links[1].stale_mode = 0;
+    links[2].stale_mode = 0;
+    links[3].suppress_afc_until[0] = 0;
+    links[3].suppress_afc_until[1] = 0;
+    links[3].buffer_units[0] = 2;
+    links[3].buffer_units[1] = 1;
+    links[3].restart();
+    wait_links_up();
+    #600;
+    links[3].buffer_units[0] = BUFFER_UNITS[0];
+    links[3].buffer_units[1] = BUFFER_UNITS[1];
+    links[3].restart();
+    wait_links_up();
+    wait_ready();
+    #200;
     stop_feeding();
     end_of_run();
   endtask
@@ -1402,6 +1461,7 @@ module tb;
       "review": test_review();
       "resets": test_resets();
       "resets_sweep": test_resets_sweep();
+      "protocol": test_protocol();
       default: begin
         report_error($sformatf("unknown run %s", test_name));
         finish_run();

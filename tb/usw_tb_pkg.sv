@@ -24,6 +24,13 @@ package usw_tb_pkg;
     INJECT_SYMBOL
   } inject_t;
 
+  typedef enum int {
+    STATE_HOLD,
+    STATE_NONE,
+    STATE_SEEN,
+    STATE_UP
+  } link_state_t;
+
   typedef struct packed {
     logic [7:0] flag;
     logic [63:0] data;
@@ -144,6 +151,7 @@ package usw_tb_pkg;
 
     // timing of the far end, in its own clock cycles
     int replay_timeout;
+    realtime hold_time;
     int afc_refresh;
     int buffer_units [CLASSES];
     realtime drain_delay;
@@ -151,10 +159,15 @@ package usw_tb_pkg;
 
     // link state
     bit link_up;
-    bit init_received;
-    bit init_acknowledged;
-    int init_ack_sent;
+    link_state_t state;
+    realtime hold_until;
+    realtime quiet_until;
+    bit init_answer;
     bit restart_expected;
+    bit awaiting_restart;
+    int stale_mode;
+    int stale_count;
+    int nacs_since_progress [CLASSES];
     bit in_reset;
     bit check_idle;
     bit check_known;
@@ -226,6 +239,11 @@ package usw_tb_pkg;
       this.model = model;
       random = new(seed * 8 + port + 1);
       replay_timeout = 600;
+      hold_time = 200;
+      quiet_until = 0;
+      awaiting_restart = 0;
+      stale_mode = 0;
+      stale_count = 0;
       afc_refresh = 96;
       buffer_units[0] = 64;
       buffer_units[1] = 32;
@@ -274,9 +292,8 @@ package usw_tb_pkg;
     // sequence numbers, replay and credits start again; frames not yet acknowledged may or may not have got through
     function void clear_link();
       link_up = 0;
-      init_received = 0;
-      init_acknowledged = 0;
-      init_ack_sent = 0;
+      state = STATE_NONE;
+      init_answer = 0;
       beats.delete();
       control.delete();
       frame_active = 0;
@@ -294,6 +311,7 @@ package usw_tb_pkg;
         replay_active[c] = 0;
         replay_position[c] = 0;
         cycles_since_progress[c] = 0;
+        nacs_since_progress[c] = 0;
         afc_pending[c] = 0;
         pending_error[c] = 0;
         error_frame[c] = null;
@@ -311,13 +329,15 @@ package usw_tb_pkg;
       end
     endfunction
 
-    // restart from this end, as after a reset of the far end alone
+    // restart from this end, as after a reset of the far end alone: quiet and deaf first
     function void restart();
       restarts++;
       restart_expected = 1;
       counter_slack();
       model.output_uncertain(port);
       clear_link();
+      state = STATE_HOLD;
+      hold_until = $realtime + hold_time;
     endfunction
 
     // events that a restart may cut off between counting and the line
@@ -392,6 +412,7 @@ package usw_tb_pkg;
     endfunction
 
     function void come_up();
+      state = STATE_UP;
       link_up = 1;
       restart_expected = 0;
       up_at = $realtime;
@@ -399,9 +420,7 @@ package usw_tb_pkg;
       afc_pending[1] = 1;
     endfunction
 
-    // flow control or data from the far end after our INIT shows that it came up
     function bit far_end_up();
-      if (!link_up && init_received && init_ack_sent > 0) come_up();
       return link_up;
     endfunction
 
@@ -412,13 +431,20 @@ package usw_tb_pkg;
 
     function beat_t next_beat();
       if (beats.size() > 0) return beats.pop_front();
-      if (!link_up) begin
-        if (in_reset && ghost_enable) return ghost_beat();
-        if (init_received) init_ack_sent++;
-        if (init_received && init_acknowledged && init_ack_sent > 2) come_up();
-        return control_beat(SYM_INIT, {7'd0, init_received}, 0);
+      if (ghost_enable && (in_reset || awaiting_restart)) return ghost_beat();
+      if (state == STATE_HOLD) begin
+        if ($realtime < hold_until) return idle_beat();
+        state = STATE_NONE;
       end
-      if (in_reset && ghost_enable) return ghost_beat();
+      if (stale_mode != 0) begin
+        beat_t stale = stale_beat();
+        if (stale.flag != 8'h00 || stale.data != 0) return stale;
+      end
+      if (state != STATE_UP) return control_beat(SYM_INIT, {7'd0, state == STATE_SEEN}, 0);
+      if (init_answer) begin
+        init_answer = 0;
+        return control_beat(SYM_INIT, 8'h03, 0);
+      end
       if (control.size() > 0) return control.pop_front();
       for (int c = CLASSES - 1; c >= 0; c--)
         if (afc_pending[c] && $realtime >= suppress_afc_until[c]) begin
@@ -517,6 +543,21 @@ package usw_tb_pkg;
       end
     endfunction
 
+    // beats from before a restart, which must not complete INIT: AFC and frames against an end in SEEN,
+    // INIT with SEEN set while the switch is quiet after a reset, INIT with UP set against an end in NONE
+    function beat_t stale_beat();
+      beat_t none = '{flag: 8'h00, data: 64'h0};
+      stale_count++;
+      if (stale_mode == 1 && state == STATE_SEEN) begin
+        if (stale_count % 8 == 0) return ghost_beat();
+        return control_beat(SYM_AFC, stale_count % 2, 5'(stale_count), 8'd64);
+      end
+      if (stale_mode == 2 && state == STATE_UP && awaiting_restart && !in_reset && $realtime < quiet_until - 100)
+        return control_beat(SYM_INIT, 8'h01, 0);
+      if (stale_mode == 2 && state == STATE_NONE) return control_beat(SYM_INIT, 8'h03, 0);
+      return none;
+    endfunction
+
     // a well-formed frame that the switch must never deliver, sent while its port is in reset
     function beat_t ghost_beat();
       usw_tb_frame frame = new(port, random.range(0, 1), -1);
@@ -538,8 +579,8 @@ package usw_tb_pkg;
         return;
       end
       unpack_word(data, flag, first, second);
-      if (in_reset) begin
-        if (check_idle && (first != idle_beat() || second != idle_beat()))
+      if (in_reset || $realtime < quiet_until) begin
+        if ((check_idle || !in_reset) && (first != idle_beat() || second != idle_beat()))
           report_error($sformatf("%s: beats %h/%h %h/%h while the port is in reset, IDLE expected", name(),
                                  first.flag, first.data, second.flag, second.data));
         return;
@@ -587,6 +628,7 @@ package usw_tb_pkg;
           if (beat.data[63:8] != 0) report_error($sformatf("%s: IDLE with nonzero bytes %h", name(), beat.data));
         end
         SYM_SOF: begin
+          flow_check("SOF");
           if (beat.data[63:24] != 0 || beat.data[15:9] != 0 || beat.data[23:21] != 0)
             report_error($sformatf("%s: SOF with nonzero reserved bits %h", name(), beat.data));
           frame_active = 1;
@@ -601,19 +643,21 @@ package usw_tb_pkg;
           end
           case (symbol)
             SYM_AFC: begin
+              flow_check("AFC");
               if (beat.data[47:32] != 0 || beat.data[15:9] != 0 || beat.data[23:21] != 0)
                 report_error($sformatf("%s: AFC with nonzero reserved bits %h", name(), beat.data));
               receive_afc(beat.data[8], beat.data[20:16], beat.data[31:24]);
             end
             SYM_NAC: begin
+              flow_check("NAC");
               if (beat.data[47:24] != 0 || beat.data[15:9] != 0 || beat.data[23:21] != 0)
                 report_error($sformatf("%s: NAC with nonzero reserved bits %h", name(), beat.data));
               receive_nac(beat.data[8], beat.data[20:16]);
             end
             default: begin
-              if (beat.data[47:16] != 0 || beat.data[15:9] != 0)
-                report_error($sformatf("%s: INIT with nonzero reserved bits %h", name(), beat.data));
-              receive_init(beat.data[8]);
+              if (beat.data[47:16] != 0 || beat.data[15:10] != 0 || beat.data[9:8] == 2'b10)
+                report_error($sformatf("%s: INIT with bad bits %h", name(), beat.data));
+              receive_init(beat.data[8], beat.data[9]);
             end
           endcase
         end
@@ -621,18 +665,41 @@ package usw_tb_pkg;
       endcase
     endfunction
 
-    function void receive_init(bit far_has_ours);
+    // the switch sends data and flow control only once it has taken our INIT with SEEN set
+    function void flow_check(string what);
+      if (stale_mode != 0 && state != STATE_UP)
+        report_error($sformatf("%s: %s from the switch, which never had our INIT with SEEN set", name(), what));
+      if (awaiting_restart && !in_reset)
+        report_error($sformatf("%s: %s from the switch after a reset, before its INIT", name(), what));
+    endfunction
+
+    function void receive_init(bit seen, bit up);
       inits_seen++;
-      if (link_up) begin
-        if (far_has_ours) return;
-        if (!restart_expected) report_error($sformatf("%s: the switch restarted the link unasked", name()));
-        restarts++;
-        counter_slack();
-        model.output_uncertain(port);
-        clear_link();
-      end
-      init_received = 1;
-      if (far_has_ours) init_acknowledged = 1;
+      if (seen && awaiting_restart && !in_reset && stale_mode == 2)
+        report_error($sformatf("%s: the switch took a stale INIT during its quiet time", name()));
+      if (seen && stale_mode == 2 && state == STATE_NONE)
+        report_error($sformatf("%s: the switch took an INIT with UP set as a restart", name()));
+      if (!in_reset) awaiting_restart = 0;
+      case (state)
+        STATE_NONE: if (!up && stale_mode == 0) state = STATE_SEEN;
+        STATE_SEEN: if (seen && stale_mode == 0) come_up();
+        STATE_UP: begin
+          if (!seen) begin
+            if (!restart_expected) report_error($sformatf("%s: the switch restarted the link unasked", name()));
+            restarts++;
+            awaiting_restart = 0;
+      stale_mode = 0;
+      stale_count = 0;
+            counter_slack();
+            model.output_uncertain(port);
+            clear_link();
+            state = STATE_NONE;
+          end else if (!up) begin
+            init_answer = 1;
+          end
+        end
+        default: ;
+      endcase
     endfunction
 
     function void receive_afc(int c, bit [4:0] acknowledged, bit [7:0] count);
@@ -659,6 +726,7 @@ package usw_tb_pkg;
         end
       end
       if (step > 0) begin
+        nacs_since_progress[c] = 0;
         last_acknowledged[c] = acknowledged;
         cycles_since_progress[c] = 0;
         replay_position[c] = (replay_position[c] > step) ? replay_position[c] - step : 0;
@@ -678,6 +746,9 @@ package usw_tb_pkg;
       if (!far_end_up()) return;
       nacs_seen++;
       model.add_count(port, COUNT_NAC, 1, 1);
+      nacs_since_progress[c]++;
+      if (nacs_since_progress[c] > 2)
+        report_error($sformatf("%s: NAC %0d of TC%0d without a commit between", name(), nacs_since_progress[c], c));
       step = int'(5'(expected - last_acknowledged[c])) - 1;
       if (step < 0 || step > unacked[c].size())
         report_error($sformatf("%s: NAC TC%0d expects %0d, outside the %0d frames sent after %0d", name(), c,

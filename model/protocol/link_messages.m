@@ -234,12 +234,13 @@ begin
   switch node[e].link
   case HOLD:
   case NONE:
-    if !m.up then node[e].link := SEEN; endif;
+    node[e].link := SEEN;
   case SEEN:
     if m.seen & node[e].cfg_ready then go_up(e); endif;
   case UP:
     if !m.seen then
       enter_init(e, false);
+      node[e].link := SEEN;
     elsif !m.up then
       send_init(e, true, true);
     endif;

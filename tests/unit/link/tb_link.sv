@@ -39,6 +39,9 @@ module tb_link;
   bit   strict_nac = 1'b0;
   bit   measure = 1'b0;
   bit   extra_nacs = 1'b0;
+  bit   drop_seen_init [2];
+  int   answers [2];
+  int   short_of_space [2];
   int   failures = 0;
   bit   restarted [2];
 
@@ -67,7 +70,9 @@ module tb_link;
   logic [1:0]                  cr_far_valid [2];
   logic [13:0]                 cr_far_units [2];
   logic                        link_up [2];
+  logic                        init_send [2];
   logic                        init_seen [2];
+  logic                        init_answer [2];
   logic                        ack_valid [2];
   logic                        nac_valid [2];
   logic                        peer_class [2];
@@ -148,7 +153,9 @@ module tb_link;
       .cr_far_valid      (cr_far_valid[e]),
       .cr_far_units      (cr_far_units[e]),
       .link_up           (link_up[e]),
+      .init_send         (init_send[e]),
       .init_seen         (init_seen[e]),
+      .init_answer       (init_answer[e]),
       .ack_valid         (ack_valid[e]),
       .nac_valid         (nac_valid[e]),
       .peer_class        (peer_class[e]),
@@ -189,7 +196,9 @@ module tb_link;
       .txw_flag          (txw_flag[e]),
       .txw_ready         (txw_ready[e]),
       .link_up           (link_up[e]),
+      .init_send         (init_send[e]),
       .init_seen         (init_seen[e]),
+      .init_answer       (init_answer[e]),
       .ack_valid         (ack_valid[e]),
       .nac_valid         (nac_valid[e] || extra_nac),
       .peer_class        (extra_nac ? g_end[e].u_tx.replay_class : peer_class[e]),
@@ -207,6 +216,7 @@ module tb_link;
       if (!rst) begin
         crc_errors[e] += int'(ev_crc_error[e]);
         replays[e] += int'(ev_replay[e]);
+        answers[e] += int'(init_answer[e]);
         nacs[e] += int'(ev_nac_sent[e]);
       end
     end
@@ -245,6 +255,26 @@ module tb_link;
                               rf_end[e], ev_crc_error[e], ev_replay[e], ev_nac_sent[e], link_up[e]})) begin
         $error("end %0d: control output unknown", e);
         failures++;
+      end
+    end
+
+    // acknowledgements and nacs name only frames that were sent
+    always @(posedge core_clk) begin
+      if (!rst && (ack_valid[e] || nac_valid[e])) begin
+        int c;
+        int offset;
+        int count;
+        c = int'(peer_class[e]);
+        offset = int'(5'(peer_sequence[e] - g_end[e].u_tx.oldest[c]));
+        count = int'(g_end[e].u_tx.outstanding[c]);
+        if (ack_valid[e] && offset != 31 && offset >= count) begin
+          $error("end %0d: afc of class %0d for sequence %0d outside the unacknowledged frames", e, c, peer_sequence[e]);
+          failures++;
+        end
+        if (nac_valid[e] && offset > count) begin
+          $error("end %0d: nac of class %0d expects sequence %0d, never sent", e, c, peer_sequence[e]);
+          failures++;
+        end
       end
     end
 
@@ -420,6 +450,13 @@ module tb_link;
         end
       end
 
+      // inits with seen set and up clear may be lost, answers are kept
+      for (int b = 0; b < 2; b++) begin
+        if (drop_seen_init[e] && line_word[128 + 8*b] && line_word[64*b +: 8] == SYM_INIT && line_word[64*b + 8 +: 2] == 2'b01) begin
+          line_word[64*b +: 64] = {56'd0, SYM_IDLE};
+        end
+      end
+
       if (($urandom % 1000000) < corrupt_per_million) begin
         logic [7:0] position;
         position = 8'($urandom % 144);
@@ -506,6 +543,11 @@ module tb_link;
             units = (int'(rf_bytes[e]) + 31) / 32;
             done_timer = 1 + $urandom % 4;
             done_stored = (($urandom % 1000000) >= refuse_per_million) && free_units[in_class] >= units;
+            if (free_units[in_class] < units) begin
+              short_of_space[e]++;
+              $error("end %0d: an in-order frame of class %0d found no free unit", e, in_class);
+              failures++;
+            end
             if (!done_stored) begin
               refused[e]++;
             end else begin
@@ -604,6 +646,10 @@ module tb_link;
     link_ok[1] = 1'b0;
     restarted[0] = 1'b0;
     restarted[1] = 1'b0;
+    drop_seen_init[0] = 1'b0;
+    drop_seen_init[1] = 1'b0;
+    answers[0] = 0;
+    answers[1] = 0;
     wait_cycles(10);
     rst = 1'b0;
     wait_cycles(20);
@@ -611,7 +657,7 @@ module tb_link;
     link_ok[1] = 1'b1;
 
     // the link stays in restart until the table is ready
-    wait_cycles(200);
+    wait_cycles(1500);
     if (link_up[0] || link_up[1]) begin
       $error("link came up before cfg_ready");
       failures++;
@@ -693,6 +739,24 @@ module tb_link;
     lose_per_million = 1000;
     wait_cycles(20000);
     drain("restart with errors");
+
+    // both ends restart and every init of end 0 with seen set is lost, so end 1 goes up on the answer
+    traffic = 1'b1;
+    wait_cycles(3000);
+    drop_seen_init[0] = 1'b1;
+    link_ok[0] = 1'b0;
+    link_ok[1] = 1'b0;
+    wait_cycles(40);
+    link_ok[0] = 1'b1;
+    link_ok[1] = 1'b1;
+    wait_cycles(5000);
+    drop_seen_init[0] = 1'b0;
+    if (answers[0] == 0) begin
+      $error("no init answer was sent");
+      failures++;
+    end
+    wait_cycles(10000);
+    drain("restart, inits lost");
     if (!cr_link_up[0] || !cr_link_up[1]) begin
       $error("link not up after restart");
       failures++;

@@ -339,6 +339,11 @@ module tb_fifo;
   endfunction
 
   initial begin
+    #400000000;
+    $fatal(1, "timeout");
+  end
+
+  initial begin
     repeat (40) @(posedge rx_clk);
     core_rst_n = 1'b1;
     rx_rst_n = 1'b1;
@@ -368,10 +373,37 @@ module tb_fifo;
     // the core reset at every write pointer of the transmit FIFO
     tx_idle_percent = 50;
     for (int value = 0; value < 16; value++) begin
-      while (tx_pointer_of(0) != value) @(posedge core_clk);
+      int waited;
+      waited = 0;
+      while (tx_pointer_of(0) != value && waited < 2000) begin
+        @(posedge core_clk);
+        waited++;
+      end
+      if (tx_pointer_of(0) != value) fail($sformatf("transmit write pointer never reached %0d", value));
       reset_pulse(0, CORE_RESET_CYCLES);
       check_stopped(0);
       wait_running("core reset on the transmit pointer");
+    end
+
+    // a short reset of a side in its first cycles after a restart, while the other side has long been ready
+    tx_idle_percent = 0;
+    for (int i = 0; i < 90; i++) begin
+      int which;
+      which = i % 3;
+      reset_pulse(which, LENGTHS[which]);
+      case (which)
+        0: wait (u_tx.u_write_side.run);
+        1: wait (u_rx.u_write_side.run);
+        default: wait (u_tx.u_read_side.run);
+      endcase
+      case (which)
+        0: repeat ($urandom_range(0, 3)) @(posedge core_clk);
+        1: repeat ($urandom_range(0, 1)) @(posedge rx_clk);
+        default: repeat ($urandom_range(0, 1)) @(posedge tx_clk);
+      endcase
+      reset_pulse(which, $urandom_range(1, 3));
+      repeat (60) @(posedge rx_clk);
+      wait_running({names[which], " reset at a start"});
     end
 
     // shorter resets than the minimum still restart cleanly, and all together
@@ -397,7 +429,7 @@ module tb_fifo;
     $display("restarts %0d receive words %0d transmit words %0d", restarts, rx_words, tx_words);
     if (rx_words < 1000 || tx_words < 1000) fail("too little traffic");
     if (errors == 0) $display("PASS");
-    else $display("FAIL %0d errors", errors);
+    else $fatal(1, "FAIL %0d errors", errors);
     $finish;
   end
 

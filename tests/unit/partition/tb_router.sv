@@ -428,7 +428,7 @@ module tb_router;
       if (shorts == 0 || dropped == 0 || aborted == 0) fail("a case was not reached");
     end
     if (errors == 0) $display("PASS");
-    else $display("FAIL %0d errors", errors);
+    else $fatal(1, "FAIL %0d errors", errors);
     $finish;
   end
 

@@ -969,7 +969,7 @@ module tb_switch;
       end
       repeat (50) begin
         @(posedge clk);
-        if (u_allocator.res_valid[0][victim] || u_allocator.res_valid[1][victim]) begin
+        if (u_allocator.reserved[0][victim] || u_allocator.reserved[1][victim]) begin
           fail($sformatf("output %0d reservation kept while down", victim));
         end
       end
