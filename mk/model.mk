@@ -1,0 +1,4 @@
+.PHONY: model
+
+model:
+	bash model/protocol/check.sh
