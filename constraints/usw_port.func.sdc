@@ -14,8 +14,16 @@ if {[info exists ::clock_tree_built] && $::clock_tree_built} {
 # the clock muxes pass the functional clocks and the synchronized resets act
 set_case_analysis 0 [get_ports test_mode]
 
+# the partition's timing views are written with ::timing_view set: they leave
+# out the driving cell, which would count into every arc, and the bounds on the
+# asynchronous and static ports, which the top sets from its own ports and
+# which would otherwise count twice
+set timing_view [expr {[info exists ::timing_view] && $::timing_view}]
+
 # drivers and loads
-set_driving_cell -lib_cell BUFx4_ASAP7_75t_L -pin Y [all_inputs]
+if {!$timing_view} {
+    set_driving_cell -lib_cell BUFx4_ASAP7_75t_L -pin Y [all_inputs]
+}
 set_load 4 [all_outputs]
 
 # derates
@@ -73,18 +81,22 @@ set_max_delay 851 -ignore_clock_latency -from [get_clocks {rx_clk tx_clk}] -to [
 set_false_path -hold -from [get_clocks core_clk] -to [get_clocks {rx_clk tx_clk}]
 set_false_path -hold -from [get_clocks {rx_clk tx_clk}] -to [get_clocks core_clk]
 
-# asynchronous resets
-# each reset reaches only the first stage of its synchronizer, within one period of its clock
-set_max_delay 851 -ignore_clock_latency -from [get_ports core_rst_n]
-set_max_delay 3430 -ignore_clock_latency -from [get_ports {rx_rst_n tx_rst_n}]
-# asynchronous inputs have no hold relation to the capturing clock
-set_false_path -hold -from [get_ports {core_rst_n rx_rst_n tx_rst_n}]
+# asynchronous and static ports
+if {!$timing_view} {
 
-# scan ports in functional mode
-# scan_en and scan_in change only while the functional clocks are stopped, and
-# must settle within half a scan_clk period
-set_max_delay 5000 -ignore_clock_latency -from [get_ports {scan_en scan_in[*]}]
-set_max_delay 5000 -ignore_clock_latency -to [get_ports {scan_out[*]}]
-# nothing captures scan ports in functional operation
-set_false_path -hold -from [get_ports {scan_en scan_in[*]}]
-set_false_path -hold -to [get_ports {scan_out[*]}]
+    # asynchronous resets
+    # each reset reaches only the first stage of its synchronizer, within one period of its clock
+    set_max_delay 851 -ignore_clock_latency -from [get_ports core_rst_n]
+    set_max_delay 3430 -ignore_clock_latency -from [get_ports {rx_rst_n tx_rst_n}]
+    # asynchronous inputs have no hold relation to the capturing clock
+    set_false_path -hold -from [get_ports {core_rst_n rx_rst_n tx_rst_n}]
+
+    # scan ports in functional mode
+    # scan_en and scan_in change only while the functional clocks are stopped, and
+    # must settle within half a scan_clk period
+    set_max_delay 5000 -ignore_clock_latency -from [get_ports {scan_en scan_in[*]}]
+    set_max_delay 5000 -ignore_clock_latency -to [get_ports {scan_out[*]}]
+    # nothing captures scan ports in functional operation
+    set_false_path -hold -from [get_ports {scan_en scan_in[*]}]
+    set_false_path -hold -to [get_ports {scan_out[*]}]
+}

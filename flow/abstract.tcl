@@ -1,5 +1,10 @@
 source [file join [file dirname [info script]] load.tcl]
 
+# timing view of the one corner whose libraries are loaded
+# written ahead of the obstructions below, which would send every wire estimate round the core
+estimate_parasitics -placement
+write_timing_model -library_name $::env(VIEW_NAME) $::env(OUT_LIB)
+
 # the top may route over the partition only above its own routing layers
 set core [$block getCoreArea]
 foreach layer [$tech getLayers] {
@@ -8,7 +13,3 @@ foreach layer [$tech getLayers] {
   }
 }
 write_abstract_lef -bloat_occupied_layers $::env(OUT_LEF)
-
-# timing view of the one corner whose libraries are loaded
-estimate_parasitics -placement
-write_timing_model -library_name $::env(VIEW_NAME) $::env(OUT_LIB)

@@ -58,8 +58,7 @@ top_MACRO_LEFS = $(PLATFORM_DIR)/lef/fakeregfile_128x64.lef $(PARTITION_VIEWS)/u
 top_MACRO_LIBS = $(LIB_DIR)/fakeregfile_128x64.lib $(PARTITION_VIEWS)/usw_port_SS.lib
 top_LAYOUT_NEEDS = abstract-port
 
-# partition views, one session a corner; the view SDC has no driving cell,
-# which would otherwise be counted into every arc of the timing model
+# partition views, one session a corner, from the functional SDC read as a view
 VIEW_CORNERS = SS TT FF
 VIEW_LIB_FILES = $(foreach vt,LVT SLVT RVT SRAM,$(call corner_libs,$(vt),$(1)))
 
@@ -168,13 +167,13 @@ ABSTRACT_SOURCE = $(port_DIR)/$(lastword $(PLACE_STEPS)).odb
 
 $(PARTITION_VIEWS)/view.sdc: place-port
 	@mkdir -p $(PARTITION_VIEWS)
-	grep -v '^set_driving_cell' constraints/usw_port.func.sdc >$@
+	printf 'set timing_view 1\nsource constraints/usw_port.func.sdc\n' >$@
 
 define view_rule
 abstract-port-$(1): $(PARTITION_VIEWS)/view.sdc
 	@$$(STAGE) --name abstract-port-$(1) --stamp $(PARTITION_VIEWS)/$(1).stamp --log $(port_DIR)/logs/abstract_$(1).log \
 		$$(foreach file,flow/abstract.tcl flow/load.tcl flow/settings/usw_port.tcl $$(LAYOUT_TOOL_FILES) \
-			$(PARTITION_VIEWS)/view.sdc $$(ABSTRACT_SOURCE),--input $$(file)) \
+			$(PARTITION_VIEWS)/view.sdc constraints/usw_port.func.sdc $$(ABSTRACT_SOURCE),--input $$(file)) \
 		--output $(PARTITION_VIEWS)/usw_port_$(1).lib --output $(PARTITION_VIEWS)/usw_port.lef \
 		-- env LEVEL=usw_port PLATFORM_DIR=$$(PLATFORM_DIR) THREADS=$$(LAYOUT_THREADS) \
 		TECH_LEF=$$(TECH_LEF) SC_LEF="$$(SC_LEF)" ADDITIONAL_LEFS="$$(port_MACRO_LEFS)" \

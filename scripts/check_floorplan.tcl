@@ -99,9 +99,11 @@ foreach macro $macro_insts {
   }
 }
 
-# macros flush with their side, pins toward the core
+# macros flush with their side, pins toward the core, and mirrored partitions
+set replay_master [expr {[info exists macros(replay_master)] ? $macros(replay_master) : ""}]
 foreach macro $macro_insts {
   set name [$macro getName]
+  set master [[$macro getMaster] getName]
   set box [$macro getBBox]
   if {[$macro getPlacementStatus] ni {FIRM LOCKED}} {
     fail "$name is [$macro getPlacementStatus], not fixed"
@@ -109,55 +111,77 @@ foreach macro $macro_insts {
   if {[$box xMin] < [$core xMin] || [$box xMax] > [$core xMax] || [$box yMin] < [$core yMin] || [$box yMax] > [$core yMax]} {
     fail "$name lies outside the core"
   }
-  set pin_x 0.0
-  set pin_count 0
-  foreach iterm [$macro getITerms] {
-    if {[[$iterm getMTerm] getSigType] in {POWER GROUND}} {
-      continue
+  if {$master eq $replay_master} {
+    set pin_x 0.0
+    set pin_count 0
+    foreach iterm [$macro getITerms] {
+      if {[[$iterm getMTerm] getSigType] in {POWER GROUND}} {
+        continue
+      }
+      lassign [$iterm getAvgXY] found x y
+      if {$found} {
+        set pin_x [expr {$pin_x + $x}]
+        incr pin_count
+      }
     }
-    lassign [$iterm getAvgXY] found x y
-    if {$found} {
-      set pin_x [expr {$pin_x + $x}]
-      incr pin_count
-    }
-  }
-  set pin_x [expr {$pin_count ? $pin_x / $pin_count : 0}]
-  set centre [expr {([$box xMin] + [$box xMax]) / 2.0}]
-  set side [expr {[info exists macros(replay_side)] ? $macros(replay_side) : ""}]
-  switch $side {
-    right {
+    set pin_x [expr {$pin_count ? $pin_x / $pin_count : 0}]
+    set centre [expr {([$box xMin] + [$box xMax]) / 2.0}]
+    if {$macros(replay_side) eq "right"} {
       set flush [expr {[$core xMax] - [$box xMax]}]
       set facing [expr {$pin_x < $centre}]
-    }
-    left {
+    } else {
       set flush [expr {[$box xMin] - [$core xMin]}]
       set facing [expr {$pin_x > $centre}]
     }
-    default {
-      set flush 0
-      set facing 1
+    if {$flush > $microns} {
+      fail [format "%s stands %.2f um off the %s edge of the core" $name [expr {double($flush) / $microns}] $macros(replay_side)]
+    } elseif {!$facing} {
+      fail "$name ([$macro getOrient]) turns its pins away from the core"
+    } else {
+      pass "$name ([$macro getOrient]) is flush with the $macros(replay_side) edge, pins toward the core"
+    }
+  } elseif {[info exists floorplan(partition_master)] && $master eq $floorplan(partition_master)} {
+    regexp $floorplan(index_pattern) $name -> index
+    set wanted [expr {$index in $floorplan(north_ports) ? "MX" : "R0"}]
+    if {[$macro getOrient] ne $wanted} {
+      fail "$name is [$macro getOrient], its row wants $wanted"
+    } else {
+      pass "$name is $wanted"
     }
   }
-  if {$flush > $microns} {
-    fail [format "%s stands %.2f um off the %s edge of the core" $name [expr {double($flush) / $microns}] $side]
-  } elseif {!$facing} {
-    fail "$name ([$macro getOrient]) turns its pins away from the core"
-  } else {
-    pass "$name ([$macro getOrient]) is flush with the $side edge, pins toward the core"
-  }
+}
+if {$floorplan(shape) eq "L"} {
+  puts "check_floorplan: buffer macros' pin edges not judged, the floorplan places them by data flow"
 }
 
-# pin sides
+# pin sides, by the edges of the die outline
+set die_edges {}
+set points [[$block getDieAreaPolygon] getPoints]
+set low_x [tcl::mathfunc::min {*}[lmap point $points {lindex $point 0}]]
+set high_x [tcl::mathfunc::max {*}[lmap point $points {lindex $point 0}]]
+set low_y [tcl::mathfunc::min {*}[lmap point $points {lindex $point 1}]]
+set high_y [tcl::mathfunc::max {*}[lmap point $points {lindex $point 1}]]
+for {set i 0} {$i < [llength $points]} {incr i} {
+  lassign [lindex $points $i] x1 y1
+  lassign [lindex $points [expr {($i + 1) % [llength $points]}]] x2 y2
+  if {$y1 == $y2} {
+    set edge [expr {$y1 == $low_y ? "bottom" : ($y1 == $high_y ? "top" : "ledge")}]
+  } else {
+    set edge [expr {$x1 == $low_x ? "left" : ($x1 == $high_x ? "right" : "wall")}]
+  }
+  lappend die_edges [list $edge $x1 $y1 $x2 $y2]
+}
+
 proc edge_of {bterm} {
   set box [$bterm getBBox]
-  set die [$::block getDieArea]
-  set gaps [list \
-    bottom [expr {[$box yMin] - [$die yMin]}] \
-    top [expr {[$die yMax] - [$box yMax]}] \
-    left [expr {[$box xMin] - [$die xMin]}] \
-    right [expr {[$die xMax] - [$box xMax]}]]
+  set x [expr {([$box xMin] + [$box xMax]) / 2.0}]
+  set y [expr {([$box yMin] + [$box yMax]) / 2.0}]
   set best ""
-  foreach {edge gap} $gaps {
+  foreach segment $::die_edges {
+    lassign $segment edge x1 y1 x2 y2
+    set near_x [expr {max(min($x1, $x2), min(max($x1, $x2), $x))}]
+    set near_y [expr {max(min($y1, $y2), min(max($y1, $y2), $y))}]
+    set gap [expr {hypot($x - $near_x, $y - $near_y)}]
     if {$best eq "" || $gap < $least} {
       set best $edge
       set least $gap
@@ -193,8 +217,19 @@ proc check_side {patterns edge what} {
   }
 }
 
-check_side [concat $pins(receive) $pins(transmit)] $pins(outward) outward
-check_side [concat {*}$pins(inward_groups)] $pins(inward) inward
+if {$floorplan(shape) eq "rectangle"} {
+  check_side [concat $pins(receive) $pins(transmit)] $pins(outward) outward
+  check_side [concat {*}$pins(inward_groups)] $pins(inward) inward
+} else {
+  foreach index $floorplan(south_ports) {
+    check_side [list "p${index}_rmmi_*"] bottom "port $index RMMI"
+  }
+  foreach index $floorplan(north_ports) {
+    check_side [list "p${index}_rmmi_*"] top "port $index RMMI"
+  }
+  check_side $pins(notch_wall) wall "notch wall"
+  check_side $pins(notch_ledge) ledge "notch ledge"
+}
 
 # scan chains
 set domain [dict create]
