@@ -243,8 +243,10 @@
    "+test=errors",
    "+test=review",
    "+test=resets",
-   "+test=resets_sweep"
-  ]
+   "+test=resets_sweep",
+   "+test=protocol"
+  ],
+  "timescale": "1ns/1ps"
  },
  "spec": "doc/specification.rst",
  "model": "model/usw_ref.sv",

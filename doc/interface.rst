@@ -34,46 +34,48 @@ Top ports
 ``<N>`` is the port number 0 to 7. All RMMI signals of port N are timed
 against that port's own PHY clock at the pin.
 
-=================================  =====  =====  ================  ==================================================
-port                               dir    width  clock             meaning
-=================================  =====  =====  ================  ==================================================
-``core_clk``                       in     1      --                switch clock, 1.175 GHz
-``core_rst_n``                     in     1      async             core reset, active low
-``axi_rst_n``                      in     1      async             register block reset, active low
-``p<N>_rx_clk``                    in     1      --                receive clock from PHY N, 291.52 MHz
-``p<N>_rx_rst_n``                  in     1      async             receive side reset of port N
-``p<N>_rmmi_rx_data``              in     128    ``p<N>_rx_clk``   four lanes of 32 bits
-``p<N>_rmmi_rx_flag``              in     16     ``p<N>_rx_clk``   four lanes of 4 control flags
-``p<N>_tx_clk``                    in     1      --                transmit clock from PHY N, 291.52 MHz
-``p<N>_tx_rst_n``                  in     1      async             transmit side reset of port N
-``p<N>_rmmi_tx_data``              out    128    ``p<N>_tx_clk``   four lanes of 32 bits
-``p<N>_rmmi_tx_flag``              out    16     ``p<N>_tx_clk``   four lanes of 4 control flags
-``s_axi_awaddr``                   in     12     ``cfg_clk``       write address (byte address)
-``s_axi_awvalid``, ``awready``     in/out 1      ``cfg_clk``
-``s_axi_wdata``                    in     32     ``cfg_clk``
-``s_axi_wstrb``                    in     4      ``cfg_clk``       only ``4'hF`` writes; other values get SLVERR
-``s_axi_wvalid``, ``wready``       in/out 1      ``cfg_clk``
-``s_axi_bresp``                    out    2      ``cfg_clk``       OKAY (0) or SLVERR (2)
-``s_axi_bvalid``, ``bready``       out/in 1      ``cfg_clk``
-``s_axi_araddr``                   in     12     ``cfg_clk``
-``s_axi_arvalid``, ``arready``     in/out 1      ``cfg_clk``
-``s_axi_rdata``                    out    32     ``cfg_clk``
-``s_axi_rresp``                    out    2      ``cfg_clk``
-``s_axi_rvalid``, ``rready``       out/in 1      ``cfg_clk``
-``cfg_phase``                      out    1      ``core_clk``      high in the ``core_clk`` cycle before each rising edge of ``cfg_clk``
-``scan_clk``                       in     1      --                scan clock, 100 MHz
-``scan_en``                        in     1      ``scan_clk``      shift enable
-``test_mode``                      in     1      static            clocks from ``scan_clk``, resets held inactive
-``scan_in``                        in     TSC    ``scan_clk``      chain inputs, partitions' first
-``scan_out``                       out    TSC    ``scan_clk``      chain outputs
-=================================  =====  =====  ================  ==================================================
+==============================  ========  ===========  ===============  =====================================================================
+port                            dir       width        clock            meaning
+==============================  ========  ===========  ===============  =====================================================================
+``core_clk``                    in        1            --               switch clock, 1.175 GHz
+``core_rst_n``                  in        1            async            core reset, active low
+``axi_rst_n``                   in        1            async            register block reset, active low
+``p<N>_rx_clk``                 in        1            --               receive clock from PHY N, 291.52 MHz
+``p<N>_rx_rst_n``               in        1            async            receive side reset of port N
+``p<N>_rmmi_rx_data``           in        128          ``p<N>_rx_clk``  four lanes of 32 bits
+``p<N>_rmmi_rx_flag``           in        16           ``p<N>_rx_clk``  four lanes of 4 control flags
+``p<N>_tx_clk``                 in        1            --               transmit clock from PHY N, 291.52 MHz
+``p<N>_tx_rst_n``               in        1            async            transmit side reset of port N
+``p<N>_rmmi_tx_data``           out       128          ``p<N>_tx_clk``  four lanes of 32 bits
+``p<N>_rmmi_tx_flag``           out       16           ``p<N>_tx_clk``  four lanes of 4 control flags
+``s_axi_awaddr``                in        12           ``cfg_clk``      write address (byte address)
+``s_axi_awvalid``, ``awready``  in/out 1  ``cfg_clk``
+``s_axi_wdata``                 in        32           ``cfg_clk``
+``s_axi_wstrb``                 in        4            ``cfg_clk``      only ``4'hF`` writes; other values get SLVERR
+``s_axi_wvalid``, ``wready``    in/out 1  ``cfg_clk``
+``s_axi_bresp``                 out       2            ``cfg_clk``      OKAY (0) or SLVERR (2)
+``s_axi_bvalid``, ``bready``    out/in 1  ``cfg_clk``
+``s_axi_araddr``                in        12           ``cfg_clk``
+``s_axi_arvalid``, ``arready``  in/out 1  ``cfg_clk``
+``s_axi_rdata``                 out       32           ``cfg_clk``
+``s_axi_rresp``                 out       2            ``cfg_clk``
+``s_axi_rvalid``, ``rready``    out/in 1  ``cfg_clk``
+``cfg_phase``                   out       1            ``core_clk``     high in the ``core_clk`` cycle before each rising edge of ``cfg_clk``
+``scan_clk``                    in        1            --               scan clock, 100 MHz
+``scan_en``                     in        1            ``scan_clk``     shift enable
+``test_mode``                   in        1            static           clocks from ``scan_clk``, resets held inactive
+``scan_in``                     in        TSC          ``scan_clk``     chain inputs, partitions' first
+``scan_out``                    out       TSC          ``scan_clk``     chain outputs
+==============================  ========  ===========  ===============  =====================================================================
 
 The AXI4-Lite interface has no ``awprot`` or ``arprot``. ``cfg_clk`` is
 ``core_clk`` divided by two inside the top and is not a port. The management
 CPU samples and drives ``s_axi_*`` on the ``core_clk`` edge that follows a
 cycle with ``cfg_phase`` high. TSC, the number of chains, is
-``8 * PORT_SCAN_CHAINS + TOP_SCAN_CHAINS`` (package ``usw_pkg``); chain
-``8*N + k`` is chain ``k`` of partition N.
+``8 * PORT_SCAN_CHAINS + TOP_SCAN_CHAINS`` (package ``usw_pkg``, 11 and 12,
+so 100 chains); chain ``PORT_SCAN_CHAINS*N + k`` is chain ``k`` of partition
+N, and the last 12 are the top's own. A master raises an AXI valid only from
+a ``cfg_clk`` edge after ``axi_rst_n`` has been released.
 
 RMMI line format
 ----------------
@@ -233,17 +235,17 @@ Registers are 32 bits at byte addresses. An address not listed, or a write
 whose ``wstrb`` is not ``4'hF``, gets SLVERR and changes nothing. Writes to
 read-only registers are ignored with OKAY. Fields not listed read as zero.
 
-=================  ======  ======================================================================
-address            access  contents
-=================  ======  ======================================================================
-0x000 ID           RO      0x55535701
-0x004 STATUS       RO      bit 0 READY (core out of reset and every table copy written), bits 15:8 LINK_UP of ports 7 to 0
-0x008 PROBE_SEL    RW      bits 2:0 input port, bit 3 class, bits 6:4 output port; a write clears both probe maxima
-0x00C PROBE_COMMIT RO      largest commit-to-first-beat time, in core cycles, of frames of the selected queue
-0x010 PROBE_STALL  RO      largest number of cycles without a beat between the first and last beat of a frame at the selected output
-0x100 + 4*n        RW      DeviceID n (0 to 127): bit 31 VALID, bits 2:0 output port
-0x400 + 32*p + 4*k RO      counter k of port p: 0 frames accepted, 1 CRC errors, 2 NACs sent, 3 replays, 4 frames dropped
-=================  ======  ======================================================================
+===================  ======  ======================================================================
+address              access  contents
+===================  ======  ======================================================================
+0x000 ID             RO      0x55535701
+0x004 STATUS         RO      bit 0 READY (core out of reset and every table copy written), bits 15:8 LINK_UP of ports 7 to 0
+0x008 PROBE_SEL      RW      bits 2:0 input port, bit 3 class, bits 6:4 output port; a write clears both probe maxima
+0x00C PROBE_COMMIT   RO      largest commit-to-first-beat time, in core cycles, of frames of the selected queue (16 bits, holds at 65535)
+0x010 PROBE_STALL    RO      largest total of cycles without a beat between the first and last beat of one frame at the selected output
+0x100 + 4*n          RW      DeviceID n (0 to 127): bit 31 VALID, bits 2:0 output port
+0x400 + 32*p + 4*k   RO      counter k of port p: 0 frames accepted, 1 CRC errors, 2 NACs sent, 3 replays, 4 frames dropped
+===================  ======  ======================================================================
 
 Counters are 32 bits and wrap. The commit-to-first-beat time counts from the
 ``core_clk`` edge that loads the descriptor into the queue head (edge 0) to

@@ -18,17 +18,17 @@ testbench cases are listed at the end of the chapter.
 Constants
 ---------
 
-================  ==================  ===============================================================
-name              value               meaning
-================  ==================  ===============================================================
-``SEQ_BITS``      5                   sequence number width, per class
-``WINDOW``        16                  unacknowledged frames per class, at most
-``REPLAY_LINES``  128                 replay region of each class, in 64-bit lines
-``COUNT_BITS``    8                   width of the credit count in AFC
-``REPLAY_TIMEOUT`` 1024 core cycles   replay when no acknowledgement progress for this long
-``AFC_REFRESH``   256 core cycles     longest time between two AFC of one class while the link is up
-``INIT_HOLD``     512 core cycles     quiet time after a reset before INIT beats are sent or taken
-================  ==================  ===============================================================
+==================  ================  ==============================================================
+name                value             meaning
+==================  ================  ==============================================================
+``SEQ_BITS``        5                 sequence number width, per class
+``WINDOW``          16                unacknowledged frames per class, at most
+``REPLAY_LINES``    128               replay region of each class, in 64-bit lines
+``COUNT_BITS``      8                 width of the credit count in AFC
+``REPLAY_TIMEOUT``  1024 core cycles  replay when no acknowledgement progress for this long
+``AFC_REFRESH``     256 core cycles   longest time between two AFC of one class while the link is up
+``INIT_HOLD``       512 core cycles   quiet time after a reset before INIT beats are sent or taken
+==================  ================  ==============================================================
 
 ``INIT_HOLD`` must exceed the round trip from this end's transmit FIFO to the
 far end's link layer and back through this end's receive FIFO, FIFOs full.
@@ -165,7 +165,7 @@ Byte 1 of an INIT beat carries two bits:
 =====  ======  ==============================================================
 bit    name    meaning
 =====  ======  ==============================================================
-0      SEEN    set once an INIT with UP clear has been received since the restart
+0      SEEN    set once an INIT has been received since the restart
 1      UP      set only in the single INIT that an up end sends in answer
 =====  ======  ==============================================================
 
@@ -174,18 +174,18 @@ States
 
 Each end is in one of four states. Every state but UP clears and holds the
 sequence numbers, expected numbers, replay table and region, NAC state, the
-credit count and the last received count. Entering HOLD or NONE discards the
-staging FIFO, and beats from the crossbar are discarded while ``cr_link_up``
+credit count and the last received count. Leaving UP or entering HOLD discards
+the staging FIFO, and beats from the crossbar are discarded while ``cr_link_up``
 is low. Unacknowledged frames are lost and are not counted as replays.
 
 =====  ==================================  =====================================================================
 state  sends                               on receiving
 =====  ==================================  =====================================================================
 HOLD   IDLE                                every beat is discarded; after ``INIT_HOLD`` cycles go to NONE
-NONE   INIT, SEEN clear, UP clear          INIT with UP clear: go to SEEN; any other beat is discarded
+NONE   INIT, SEEN clear, UP clear          any INIT: go to SEEN; any other beat is discarded
 SEEN   INIT, SEEN set, UP clear            INIT with SEEN set, once ``cfg_ready`` is high: go to UP;
                                            any other beat is discarded
-UP     frames, AFC, NAC                    INIT with SEEN clear: restart, go to NONE;
+UP     frames, AFC, NAC                    INIT with SEEN clear: restart, go to SEEN;
                                            INIT with SEEN set and UP clear: send one INIT with SEEN and UP set;
                                            INIT with UP set: ignored
 =====  ==================================  =====================================================================
@@ -193,78 +193,208 @@ UP     frames, AFC, NAC                    INIT with SEEN clear: restart, go to 
 Every reset that clears link state enters HOLD: ``core_rst_n``,
 ``rx_rst_n``, ``tx_rst_n``, and ``link_ok`` going low for any other reason.
 ``INIT_HOLD`` counts from the rise of ``link_ok``. A restart caused by an INIT
-with SEEN clear enters NONE directly. On entering UP the credit count of each
-class is loaded and the partition raises ``cr_link_up`` once ``xo_quiet`` is
-high.
+with SEEN clear enters SEEN directly, since that INIT has been received. On
+entering UP the credit count of each class is loaded, and the partition
+raises ``cr_link_up`` once ``xo_quiet`` is high.
 
 Decisions
 ---------
 
-The draft rules failed in the message model in three ways, and the rules
-above were changed as follows.
+The message model was first run with the draft rules, and each failure was
+fixed and run again. The changes against the draft are these.
 
-* Losses of the last INIT beats. The draft let an end in SEEN go up on a good
-  AFC, NAC or in-order SOF. Such a beat may have been sent before the far end
-  restarted, so the end went up against a cleared far end and later took an
-  AFC for a frame that it had never sent (counterexample ``stale-afc-up``).
-  Only INIT beats end INIT now. An up end answers an INIT with SEEN set and UP
-  clear with one INIT with UP set, so the far end goes up even when every
-  INIT of this end was lost. Answers carry UP set, so an up end never answers
-  an answer.
-* Stale INIT beats after a one-sided reset. Beats that the far end sent
-  before it saw this end's reset, or in reply to this end's beats from before
-  the reset, let this end complete INIT at once while the far end kept its
-  old sequence numbers (``stale-init-up``). After every reset an end now
-  stays in HOLD, quiet and deaf, until all such beats are gone. NONE ignores
-  INIT with UP set, and an up end that restarts enters NONE, so its INIT with
-  SEEN clear forces the other end to restart too.
-* Frames in staging across a restart. The draft kept staging through INIT. A
-  frame charged against the old credits was then sent after the restart and
-  overran the far end's buffer (``staged-overrun``). Staging is now discarded
-  on entering HOLD or NONE.
+* HOLD after every reset. With the draft, an end that took a one-sided reset
+  could complete INIT at once on INIT beats with SEEN set that the far end had
+  sent before it saw the reset. The far end, meanwhile, had gone up on beats
+  sent before the reset and kept its sequence numbers, so an AFC later
+  acknowledged a frame never sent (``stale-init-up``). Without HOLD, a frame
+  the far end sent before it saw the reset was taken after the restart as
+  frame 0 (``hold-stale-frame``). HOLD lasts until every beat sent before the
+  reset has been taken and every reply to such beats has been dropped.
+* Only INIT ends INIT. The draft's proposal for lost INIT beats (a good AFC,
+  NAC or in-order SOF in SEEN counts as INIT with SEEN set) was tried first.
+  Such a beat may be older than the far end's restart, and the end went up
+  against a far end that had cleared its state (``stale-afc-up``).
+* The INIT answer. An end can pass from NONE through SEEN to UP on two
+  received INIT beats before it has sent a single INIT with SEEN set, and its
+  INIT beats can be lost. The far end then waits in SEEN for ever, even with
+  no further loss (``silent-up``). An up end therefore answers every INIT with
+  SEEN set and UP clear with one INIT with SEEN and UP set. The answer is
+  never answered, so the exchange ends when the far end goes up.
+* Staging is discarded on leaving UP. A frame charged against the old
+  credits was otherwise sent after the restart and overran the far end's
+  buffer (``staged-overrun``).
+* A replay that has no unacknowledged frame left ends at once. The pipeline
+  model reached a NAC followed in the same cycle by an AFC that acknowledged
+  everything, and the replay pointer then named an empty table entry
+  (``empty-replay``).
+
+Two further changes were checked and found unnecessary. A restart from UP
+may enter SEEN, as the draft has it, rather than NONE, and NONE need not
+ignore INIT with UP set, because no such beat reaches NONE once HOLD is in
+place. Both were run as variants of the message model with no error.
 
 The credit count is taken while the router is idle. This was found by
-reasoning, since the message model treats a frame as one message.
-
-The AFC and NAC range checks at the transmitter never fail in the models.
-They are kept in the RTL as ignore rules and in the testbench as assertions.
+reasoning, since the message model treats a frame as one message. The AFC
+and NAC range checks at the transmitter never fail in the models. They stay
+in the RTL as ignore rules and in the testbench as assertions.
 
 Protocol models
 ---------------
 
-The models are ``model/protocol/link_messages.m`` and
-``model/protocol/link_tx_pipeline.m``. ``make model`` runs them with Rumur
-through ``model/protocol/check.sh``, outside CI.
+The models are in ``model/protocol``. ``make model`` runs ``check.sh``, which
+generates each configuration with Rumur and runs it on 4 threads, outside CI.
+It fails when a model reports an error or does not finish in 300 s.
+``check.sh --fault`` runs the message model with duplicates delivered instead
+of discarded, and must fail.
 
 Message model
 ~~~~~~~~~~~~~
 
-The message model has two link ends, each with a transmitter and a receiver,
-and one channel in each direction. A channel holds up to two messages in
-order, and can lose the message at its head at any time. A corrupted data
-frame arrives as a frame that fails its CRC, with any class field. A
-corrupted control beat is equivalent to a lost one. Either end can take a core
-reset (buffer cleared, ``cfg_ready`` low until the table is written again) or
-a link reset (buffer kept) in any state. HOLD is modelled by its effect: it
-ends only when the far end has taken every beat sent before the reset, and
-then drops everything received. The replay timer and AFC refresh are
-nondeterministic events.
+``link_messages.m`` has two link ends, each with a transmitter and a
+receiver, and one channel in each direction. A channel holds up to two
+messages in order and can lose the message at its head at any time. A
+corrupted data frame arrives as a frame that fails its CRC, with any class
+field. A corrupted control beat is treated as lost. Either end can take a
+core reset (buffer cleared, ``cfg_ready`` low until the table is written
+again) or a link reset (buffer kept) in any state. HOLD is modelled by its
+effect: it ends only when the far end has taken every beat sent before the
+reset, and then drops everything received. The replay timer and the AFC
+refresh are nondeterministic events.
 
-Sizes are cut down. Sequence numbers have 2 bits and the window is 2, which
-keeps the ratio of 5 bits to 16. TC0 has 2 units and TC1 1 unit, and every
-frame is one unit. The credit count wraps at 3.
+The model checks that:
 
-The model checks:
-
-* the far end's buffer never receives an in-order frame with no free unit,
-  and the transmitter's credit never exceeds the buffer size;
-* no frame is delivered twice, none out of order, and none is lost except
-  across a restart;
+* an in-order frame always finds a free unit, and the transmitter's credit
+  never exceeds the buffer;
+* no frame is delivered twice or out of order, and none is lost except across
+  a restart;
 * no frame is acknowledged that was not delivered;
-* no AFC or NAC refers to a frame that was never sent;
-* from every reachable state, with losses and resets stopped, both ends can
-  reach UP with all credits returned, every frame acknowledged and the
-  channels empty (a Rumur liveness property).
+* no AFC or NAC names a frame that was never sent;
+* from every reachable state, once losses, corruption and resets stop, both
+  ends can reach UP with all credit returned, every frame acknowledged and
+  the channels empty (a Rumur liveness property).
 
-The order checks follow two marked frames of TC0 from one end, which by data
-independence covers every pair of frames.
+The order checks follow two marked TC0 frames of one end, which by data
+independence stands for every pair of frames.
+
+Pipeline model
+~~~~~~~~~~~~~~
+
+``link_tx_pipeline.m`` steps ``usw_link_tx`` one core cycle at a time: the
+staging FIFO, the head selection with its window and replay-space checks, the
+per-class replay table (sequence number, first line, length) with its head
+and count, the write pointer and free lines of each region, the replay
+pointer, and control beats between frames. Each cycle the far end may
+acknowledge one or two frames whose EOF has been sent, a class may get a NAC
+or a timeout, a frame may arrive in staging and a control beat may be
+requested, all taking effect at the end of the cycle. Between frames the
+order is a pending control beat, then a replay (TC1 first), then a new frame.
+No other stall or bypass is modelled.
+
+The model checks that no line of an unacknowledged frame is written, that a
+replay reads only its own frame's lines, that a replay sends exactly the
+unacknowledged frames in order and misses none, that sequence numbers follow
+the frame order, that the free-line count matches the table, and that the
+pipeline can always drain (liveness, in the one-class configuration).
+
+What the models leave out
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Sizes are cut down so that each model runs in under five minutes. Sequence
+numbers have 2 bits and the window is 2, which keeps the ratio of 5 bits to
+16. Every frame in the message model is one unit. TC0 has 2 units and TC1 1
+unit, the credit count wraps at 3, and staging holds one frame. The pipeline
+model has regions of 3 lines, TC0 frames of 1 or 2 lines, TC1 frames of 1
+line and a staging FIFO of one frame.
+
+Only one end sends data frames and only the other sends AFC and NAC. The two
+directions share nothing but the link state and the line, and the model is
+symmetric in its ends. The two-class message configuration has 1 unit per
+class and channels of one message, and runs without the liveness property.
+The two-class pipeline configuration also runs without it. Liveness of both
+models is checked in their one-class configurations.
+
+Timers are events. ``REPLAY_TIMEOUT``, ``AFC_REFRESH`` and ``INIT_HOLD`` are
+not checked for their values, only for what their expiry does. ``INIT_HOLD``
+is assumed to cover the round trip, which the testbench must measure. A
+frame is one message in the message model, so faults inside a frame (symbol
+errors, length, a frame cut at 36 beats), the router's handshake and the
+credit count taken during a frame in progress are not covered there. The
+pipeline model has no line-side back-pressure from the transmit FIFO and no
+SOF and EOF contents beyond the sequence number.
+
+Counterexamples and testbench cases
+-----------------------------------
+
+Each counterexample is kept as a variant of the models and becomes a
+directed case of the top-level testbench. The testbench plays the far end at
+the RMMI ports of one port, and "the port" below is the switch.
+
+======================  =====================================================================================
+name                    testbench case
+======================  =====================================================================================
+``stale-init-up``       With the link up, pulse ``core_rst_n`` (then again with ``p<N>_rx_rst_n``) while
+                        sending INIT with SEEN set without a break, through the reset and for
+                        ``INIT_HOLD`` cycles after it. The port must send only IDLE for ``INIT_HOLD`` cycles,
+                        then INIT with SEEN clear, and must not go up (STATUS LINK_UP, ``cr_link_up``)
+                        until it has sent INIT with SEEN set and received one after that.
+``hold-stale-frame``    Pulse ``p<N>_rx_rst_n``. In the first ``INIT_HOLD`` cycles after release, send a good
+                        TC0 frame with sequence number 0 and an AFC, then complete INIT. The frame must not
+                        be delivered or acknowledged, and the frames counter must not move.
+``stale-afc-up``        Restart the link with INIT with SEEN clear. Once the port sends INIT with SEEN set,
+                        send a good AFC, a good NAC and a good TC0 frame with sequence number 0, but no INIT.
+                        The port must stay in INIT and discard all three. Then send INIT with SEEN set and
+                        check that the port goes up and its first frames start at sequence number 0.
+``silent-up``           Send INIT with SEEN clear and INIT with SEEN set back to back, and drop every INIT
+                        that the port sends. Then send only INIT with SEEN set and UP clear. The port must go
+                        up and answer each such INIT with one INIT with SEEN and UP set, ahead of its next
+                        SOF. An INIT with UP set sent to the port must get no answer.
+``staged-overrun``      Block the far end's AFC so that a TC0 frame waits in the port's staging, then restart
+                        the link with INIT with SEEN clear. After the restart the port must not send that
+                        frame, must raise ``cr_link_up`` only after ``xo_quiet``, and must never send more
+                        units of a class than the first AFC's credit count allows.
+``empty-replay``        Send a NAC of TC0 and, in the next beat, an AFC that acknowledges every frame of TC0.
+                        The port must send no replayed frame and must resume new TC0 frames.
+``duplicate-deliver``   Send a TC0 frame, take its AFC, and send it again with the same sequence number,
+                        once with the TC0 buffer free and once with it full (output held). The copy must not
+                        be delivered and must be answered with an AFC carrying the same sequence number, and
+                        no NAC. This is the case that ``check.sh --fault`` breaks.
+======================  =====================================================================================
+
+One more case covers a rule that the models show is never needed while both
+ends count credits: ignore the port's credit count and send an in-order TC0
+frame when no TC0 unit is free. Nothing may be committed, the port must send
+one NAC and keep its expected number, and the frame sent again once a unit is
+free must be accepted.
+
+Model runs
+----------
+
+Run by ``check.sh`` on 4 threads:
+
+===============================  ==========  =========  =========================================
+configuration                    states      time       result
+===============================  ==========  =========  =========================================
+message model, TC0               4,833,806   122 s      no error, liveness holds
+message model, two classes       4,645,778   26 s       no error (no liveness)
+pipeline model, TC0              9,000       1 s        no error, liveness holds
+pipeline model, two classes      1,696,896   156 s      no error (no liveness)
+message model, ``--fault``       2,135       0 s        frame delivered twice
+===============================  ==========  =========  =========================================
+
+The variants that produced the counterexamples, on the TC0 configuration.
+The draft rows replace the INIT rules whole. The other rows were run while a
+restart from UP entered NONE, and the last two rows led back to the draft's
+SEEN.
+
+=======================================  ====================================================  =========
+variant                                  first error                                           states
+=======================================  ====================================================  =========
+draft INIT, with the AFC proposal        AFC acknowledges a frame never sent                   10,282
+draft INIT                               AFC acknowledges a frame never sent                   49,791
+no HOLD                                  AFC acknowledges a frame never sent                   58,374
+no INIT answer                           liveness violated                                     4,751,148
+staging kept through a restart           credit above buffer size                              13,912
+restart from UP enters NONE              no error                                              4,902,878
+NONE ignores INIT with UP set            no error                                              4,902,878
+=======================================  ====================================================  =========

@@ -131,21 +131,32 @@ told apart.
 Pipeline and latency
 --------------------
 
-From commit to the first beat at the output partition, without contention:
+From commit to the first beat at the output partition, without contention,
+the pipeline takes 9 cycles:
 
 =====  ===========================================================  =========================
 edge   register                                                     place
 =====  ===========================================================  =========================
 0      commit: descriptor into the empty queue's head register      input partition boundary
 1      request registered at the allocator                          top centre
-2      grant, credit counts updated                                 top centre
-3      read address at the buffer macro's inputs                    beside the input partition
-4      macro read (about 240 ps with the 10% derate)                macro
-5      read data registered                                         beside the input partition
-6      crossbar input registered                                    top centre
-7      crossbar output registered                                   top centre
-8      beat registered at the output partition's input              output partition boundary
+2      eligibility: head valid, not masked, link up, counts cover   top centre
+3      grant, credit counts updated in the next cycle               top centre
+4      read address at the buffer macro's inputs                    beside the input partition
+5      macro read (about 240 ps with the 10% derate)                macro
+6      read data registered                                         beside the input partition
+7      crossbar input registered                                    top centre
+8      crossbar output registered                                   top centre
+9      beat registered at the output partition's input              output partition boundary
 =====  ===========================================================  =========================
+
+The eligibility stage is the one cycle added to the plan's eight. The
+comparison of every head's units with both counts of its output (128 heads)
+cannot share a cycle with the two-sided arbitration at 851 ps. It uses counts
+one cycle old, which is safe for two reasons. A granted output stays busy for
+at least two cycles, so no decision sees a count before its own grant's debit.
+Returned credits only raise the counts. Assertions in the allocator check
+that no count goes below zero or above its maximum and that both counts cover
+every grant.
 
 The budget is 10 cycles. Each hop carries at most about 300 um of wire, and
 every interface between the levels is registered on both sides. A queue that
@@ -219,6 +230,26 @@ reset              effect of this reset alone
                    already committed in its input buffer are still delivered; no other port is affected
 ``p<N>_tx_rst_n``  as ``p<N>_rx_rst_n``
 =================  ==========================================================================================
+
+Minimum reset lengths, long enough for the reset synchronizers, the
+FIFOs' start handshake across both clocks and the reload of the DeviceID
+copies to begin:
+
+=================  ==========================  ===============================================================
+reset              minimum length              what it must cover
+=================  ==========================  ===============================================================
+``core_rst_n``     64 ``core_clk`` cycles      reset synchronizer, each FIFO crossing with one cycle for
+                                               metastability, and the handshake round trip
+``axi_rst_n``      4 ``core_clk`` cycles       the synchronizer missing one edge, then two ``cfg_clk`` edges
+``p<N>_rx_rst_n``  16 ``rx_clk`` cycles        synchronizer, both FIFO crossings and the handshake
+``p<N>_tx_rst_n``  16 ``tx_clk`` cycles        as ``p<N>_rx_rst_n``
+=================  ==========================  ===============================================================
+
+At these lengths both sides of every FIFO behind the reset are stopped with
+both pointers at zero when the reset ends. Shorter resets still restart both
+FIFOs, later. After a core reset the register block waits 128 cycles for the
+partitions' own resets and then writes the 128 DeviceID entries to every
+copy, so READY returns about 260 core cycles after the reset ends.
 
 ``cfg_clk`` keeps running through every reset but one: the divider is held at
 a known phase only while ``core_rst_n`` and ``axi_rst_n`` are both asserted,

@@ -106,7 +106,11 @@ proc guided_cells {patterns} {
   return [dict keys $members]
 }
 
+# supplies of cells that the stage added or swapped, once the grid exists
 proc save_stage {} {
+  if {[llength [[ord::get_db_block] getGlobalConnects]] > 0} {
+    global_connect
+  }
   write_db $::env(OUT_DB)
   if {[info exists ::env(OUT_DEF)]} {
     write_def $::env(OUT_DEF)

@@ -17,18 +17,16 @@ sdc = ["constraints/usw_port.shift.sdc"]
 name = "fakeram_256x64"
 model = ["tb/macros/fakeram_256x64.sv"]
 
-# RMMI, the chip's numbers at the partition's own pins
+# RMMI, the chip's numbers, counted from the mean PHY clock arrival
 [[timing.port]]
 name = ["rmmi_rx_data*", "rmmi_rx_flag*"]
 modes = ["func"]
 input_ns = [0.15, 1.20]
-against = "pin"
 
 [[timing.port]]
 name = ["rmmi_tx_data*", "rmmi_tx_flag*"]
 modes = ["func"]
 output_ns = [-0.10, 1.20]
-against = "pin"
 
 # inward interfaces: the top's part of each hop takes 60% of the core_clk period
 [[timing.port]]
@@ -43,3 +41,9 @@ name = ["*"]
 modes = ["shift"]
 input_ns = [0.0, 5.0]
 output_ns = [0.0, 5.0]
+
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan chains are stitched by the layout flow after the first global placement"

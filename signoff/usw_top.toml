@@ -20,3 +20,27 @@ model = ["tb/macros/fakeregfile_128x64.sv"]
 [[macro]]
 name = "fakeram_256x64"
 model = ["tb/macros/fakeram_256x64.sv"]
+
+[[macro]]
+name = "usw_port"
+lef = "build/usw_port/abstract/usw_port.lef"
+lib = { slow = "build/usw_port/abstract/usw_port_SS.lib", typical = "build/usw_port/abstract/usw_port_TT.lib", fast = "build/usw_port/abstract/usw_port_FF.lib" }
+
+# cfg_phase, a core_clk output timed like the partition boundary
+[[timing.port]]
+name = ["cfg_phase"]
+modes = ["func"]
+output_ns = [0.0, 0.511]
+
+# shift mode, every port on scan_clk
+[[timing.port]]
+name = ["*"]
+modes = ["shift"]
+input_ns = [0.0, 4.0]
+output_ns = [0.0, 4.0]
+
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan chains are stitched by the layout flow after the first global placement"
