@@ -102,7 +102,7 @@ byte 0   name        bytes 1 to 7
 0xFD     EOF         1, 2: frame length in bytes (little endian, 1 to 288), 3 to 5: zero, 6, 7: CRC
 0xF7     AFC         1: class, 2: acknowledged sequence number, 3: credit count, 4, 5: zero, 6, 7: CRC
 0xFE     NAC         1: class, 2: expected sequence number, 3 to 5: zero, 6, 7: CRC
-0xF1     INIT        1: bit 0 set once INIT has been received from the far end, 2 to 5: zero, 6, 7: CRC
+0xF1     INIT        1: bit 0 SEEN (an INIT has been received from the far end), bit 1 UP (the one answer of an up end), 2 to 5: zero, 6, 7: CRC
 =======  ==========  ==========================================================
 
 A data frame is an SOF beat, ``ceil(length/8)`` data beats and an EOF beat,
@@ -138,7 +138,13 @@ the results of the protocol models.
 * A NAC asks for every unacknowledged frame of its class to be sent again,
   from the oldest.
 * INIT restarts the link: both ends clear sequence numbers, replay and
-  credits before any data frame flows.
+  credits before any data frame flows. After every reset that clears link
+  state an end sends IDLE and discards what it receives for ``INIT_HOLD``
+  (512 core cycles), then sends INIT. Staging is discarded when the link
+  leaves UP, and crossbar beats are dropped while ``cr_link_up`` is low.
+* A replay starts when no acknowledgement has progressed for
+  ``REPLAY_TIMEOUT`` (1024 core cycles), and each class gets an AFC at least
+  every ``AFC_REFRESH`` (256 core cycles) while the link is up.
 * Between frames a transmitter sends AFC, NAC and INIT beats ahead of the
   next SOF, and IDLE when it has nothing to send.
 
@@ -273,5 +279,5 @@ a credit-blocked round-robin choice                    the output is reserved fo
 a TC1 head with far-end credits but not staging space  TC0 grants to that output wait until the TC1 frame fits
 release and allocation of one unit in one cycle        the released unit is free from the next cycle
 AFC or NAC due while a data frame is being sent        it goes out after the frame's EOF beat, ahead of the next SOF
-frame arriving with no free unit in its class          nothing is written; the frame is checked and then acknowledged again if it is a duplicate, or rejected with NAC
+frame arriving with no free unit in its class          nothing more is written; the frame is checked to its end and rejected with NAC; a duplicate is never written and gets an AFC again
 =====================================================  ==========================================================================

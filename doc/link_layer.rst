@@ -326,8 +326,10 @@ SOF and EOF contents beyond the sequence number.
 Counterexamples and testbench cases
 -----------------------------------
 
-Each counterexample is kept as a variant of the models and becomes a
-directed case of the top-level testbench. The testbench plays the far end at
+Each counterexample came from a variant of the message model, listed under
+Model runs, except ``empty-replay``, which the pipeline model found. Each
+becomes a directed case of the top-level testbench. Only the
+duplicate variant is kept, as ``check.sh --fault``. The testbench plays the far end at
 the RMMI ports of one port, and "the port" below is the switch.
 
 ======================  =====================================================================================

@@ -43,4 +43,5 @@ fi
 
 check messages_tc0 link_messages.m 's/CLASSES : 2;/CLASSES : 1;/'
 check messages_two_classes link_messages.m 's/TC0_UNITS : 2;/TC0_UNITS : 1;/; s/COUNT_SIZE : 3;/COUNT_SIZE : 2;/; s/DEPTH : 2;/DEPTH : 1;/; /^liveness/,$d'
-check tx_pipeline link_tx_pipeline.m ''
+check tx_pipeline_tc0 link_tx_pipeline.m 's/CLASSES : 2;/CLASSES : 1;/'
+check tx_pipeline_two_classes link_tx_pipeline.m '/^liveness/,$d'
