@@ -252,7 +252,8 @@
  "model": "model/usw_ref.sv",
  "macros": [
   "fakeregfile_128x64",
-  "fakeram_256x64"
+  "fakeram_256x64",
+  "usw_port"
  ],
  "platform": "asap7",
  "flow": {
