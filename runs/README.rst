@@ -1,0 +1,148 @@
+Layout runs
+===========
+
+The table lists every layout run of the partition (``usw_port``) and the top (``usw_top``) that decided something. Every run is at full size and at the slow corner (SS, 5% OCV and the uncertainty that the SDC gives), with ideal clocks unless the notes say otherwise. WNS and TNS are for setup over all path groups. Hold is the worst hold slack before any hold repair. Overflow is the number of routing-tile edges over capacity at the global route trial, with the tracks by which they are over in parentheses. No run has been routed in detail yet, so every DRC count is open. Cell area is standard-cell area, taps included, without macros and partitions.
+
+The commit is the one at HEAD when the run started. The RTL was edited while these runs went on, and the record of each run lists the files that differed from that commit.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Date
+     - Commit
+     - Level
+     - Stage reached
+     - WNS (ps)
+     - TNS (ps)
+     - Hold (ps)
+     - Overflow
+     - DRC count
+     - Cell area (um2)
+     - Notes
+   * - `port_first_place <port_first_place.rst>`_
+     - 2026-12-24
+     - not recorded
+     - usw_port
+     - placement
+     - +45.8
+     - 0
+     - not run
+     - not run
+     - not run
+     - not recorded
+     - 27,746 cells, 64.0% at placement start
+   * - `top_first_place <top_first_place.rst>`_
+     - 2026-12-24
+     - not recorded
+     - usw_top
+     - global placement
+     - not recorded
+     - not recorded
+     - not run
+     - 771% peak
+     - not run
+     - not recorded
+     - allocator region square on port 2's pins
+   * - `top_first_place <top_first_place.rst>`_ (strip)
+     - 2026-12-24
+     - not recorded
+     - usw_top
+     - placement, global route trial
+     - -1928.7 (core_clk +25.8, -99.8 at global route)
+     - -14088.9
+     - not run
+     - 5195 (5630)
+     - not run
+     - 9562
+     - 28 um strip between the buffer rows, scan not stitched
+   * - `top_r8_hold <top_r8_hold.rst>`_
+     - 2026-12-24
+     - not recorded
+     - usw_top
+     - clock tree, hold repair at FF
+     - not judged
+     - not judged
+     - -134.7 before repair, 0 after
+     - not run
+     - not run
+     - 9751 before repair
+     - hold buffers 3.34% of cell area, 2.75% with SRAM-flavour launch
+   * - `port_place <port_place.rst>`_ A
+     - 2026-12-24
+     - 1990053
+     - usw_port
+     - placement
+     - +54.7
+     - 0
+     - not run
+     - not run
+     - not run
+     - 6371
+     - 30,147 cells, 11 chains
+   * - `port_place <port_place.rst>`_ B
+     - 2026-12-24
+     - 1990053
+     - usw_port
+     - placement, global route trial
+     - +69.0 (+56.9 at global route)
+     - 0
+     - -29.9
+     - 0
+     - not run
+     - 6369
+     - 30,083 cells, source of the views for top runs 1 to 4, early sign-off partial
+   * - `top_place <top_place.rst>`_ 1
+     - 2026-12-24
+     - 1990053
+     - usw_top
+     - placement, global route trial
+     - -214.5 (-201.0 at global route)
+     - -839.7 (-9917.7)
+     - -14.6
+     - 6583 (7547)
+     - not run
+     - 9610
+     - 12 chains, scan_en paths failed on a faulty partition view
+   * - `top_place <top_place.rst>`_ 2
+     - 2026-12-24
+     - 1990053
+     - usw_top
+     - placement, global route trial
+     - -48.9 (-219.7 at global route)
+     - -1142.7 (-21567.2)
+     - -14.7
+     - 12476 (16233)
+     - not run
+     - 9614
+     - views written ahead of the obstructions, 73 endpoints fail at placement
+   * - `top_guide_density <top_guide_density.rst>`_ 3
+     - 2026-12-24
+     - 1990053
+     - usw_top
+     - placement, global route trial
+     - -134.2 (-290.9 at global route)
+     - -8543.6 (-41790.6)
+     - -14.6
+     - 6117 (7995)
+     - not run
+     - 9637
+     - centre and corner guides at 0.4, rejected
+   * - `top_guide_density <top_guide_density.rst>`_ 4
+     - 2026-12-24
+     - 1990053
+     - usw_top
+     - placement
+     - -48.9
+     - -1142.7
+     - not run
+     - not run
+     - not run
+     - 9614
+     - guides back at 0.5, same result as run 2, early sign-off fails constrained in shift mode
+
+Pictures of the placed levels from runs B and 2:
+
+.. image:: usw_port_place.png
+
+.. image:: usw_top_place.png
