@@ -50,7 +50,7 @@ module usw_allocator
     port_set_t seen;
     seen = '0;
     for (int k = 1; k < PORTS; k++) begin
-      seen[k] = seen[k-1] | request[k-1];
+      seen[k] = (request & port_set_t'((1 << k) - 1)) != '0;
     end
     return request & ~seen;
   endfunction
@@ -90,14 +90,13 @@ module usw_allocator
   // request and credit input registers
   logic [PORTS-1:0][QUEUES-1:0]             head_valid;
   logic [PORTS-1:0][QUEUES-1:0]             head_tag;
-  logic [PORTS-1:0][QUEUES-1:0][UNIT_W-1:0] head_unit;
-  logic [PORTS-1:0][QUEUES-1:0][LEN_W-1:0]  head_bytes;
   logic [PORTS-1:0]                         credit_stage_valid;
   logic [PORTS-1:0][STAGE_W-1:0]            credit_stage_units;
   logic [PORTS-1:0][CLASSES-1:0]            credit_far_valid;
   logic [PORTS-1:0][CLASSES-1:0][FAR_W-1:0] credit_far_units;
   logic [PORTS-1:0]                         link_up;
   logic [PORTS-1:0]                         link_up_last;
+  logic [PORTS-1:0][QUEUES-1:0][UNITS_W-1:0] request_units;
   logic [PORTS-1:0][QUEUES-1:0][UNITS_W-1:0] head_units;
 
   // a queue is masked while its tag equals the tag of its last grant
@@ -125,6 +124,7 @@ module usw_allocator
   logic [PORTS-1:0][PORTS-1:0]              in_after;
   logic [PORTS-1:0][PORTS-1:0]              grant_set;
   logic [PORTS-1:0]                         grant_tc1;
+  logic [PORTS-1:0]                         grant_tc0;
   logic [PORTS-1:0]                         in_free;
   logic [PORTS-1:0][BEATS_W-1:0]            in_left;
   logic [PORTS-1:0][BEATS_W-1:0]            out_left;
@@ -139,6 +139,8 @@ module usw_allocator
   logic [CLASSES-1:0][PORTS-1:0][PORTS-1:0] choice;
   logic [CLASSES-1:0][PORTS-1:0]            pick_any;
   logic [CLASSES-1:0][PORTS-1:0]            reserve;
+  logic [CLASSES-1:0][PORTS-1:0]            reserve_clear;
+  logic [CLASSES-1:0][PORTS-1:0][PORTS-1:0] admit;
   logic [PORTS-1:0]                         block_tc0;
   logic [PORTS-1:0]                         take_tc0;
   logic [PORTS-1:0][PORTS-1:0]              offer;
@@ -147,14 +149,23 @@ module usw_allocator
   logic [PORTS-1:0][PORTS-1:0]              grant_set_next;
   logic [PORTS-1:0]                         in_granted_next;
   logic [PORTS-1:0]                         in_hold_next;
+  logic [PORTS-1:0]                         start_class_next;
+  logic [PORTS-1:0][PORT_W-1:0]             start_output_next;
+  logic [PORTS-1:0][UNIT_W-1:0]             start_unit_next;
+  logic [PORTS-1:0][LEN_W-1:0]              start_bytes_next;
 
   // granted frames
   logic [PORTS-1:0]                         out_granted;
+  logic [PORTS-1:0][CLASSES-1:0][UNITS_W-1:0] class_units;
   logic [PORTS-1:0][UNITS_W-1:0]            out_units;
-  logic [PORTS-1:0][BEATS_W-1:0]            out_beats;
+  logic [PORTS-1:0][BEATS_W-1:0]            out_rest;
+  logic [PORTS-1:0][BEATS_W-1:0]            out_drain;
   logic [PORTS-1:0][PORTS-1:0]              in_outputs;
   logic [PORTS-1:0][QUEUES-1:0]             in_queue;
   logic [PORTS-1:0][BEATS_W-1:0]            in_beats;
+  logic [PORTS-1:0]                         in_long;
+  logic [PORTS-1:0][BEATS_W-1:0]            in_rest;
+  logic [PORTS-1:0][BEATS_W-1:0]            in_drain;
 
   // credit sums, one bit wider than needed to show overflow
   logic [PORTS-1:0][CLASSES-1:0][FAR_W+1:0]   far_sum;
@@ -179,20 +190,19 @@ module usw_allocator
     end
   end
 
-  always_ff @(posedge clk) begin
-    head_unit        <= rq_unit;
-    head_bytes       <= rq_bytes;
-    credit_stage_units <= cr_stage_units;
-    credit_far_units   <= cr_far_units;
-  end
-
-  // frame sizes of every head
+  // frame sizes of every head, taken before the head register
   always_comb begin
     for (int i = 0; i < PORTS; i++) begin
       for (int q = 0; q < QUEUES; q++) begin
-        head_units[i][q] = units_of(head_bytes[i][q]);
+        request_units[i][q] = units_of(rq_bytes[i][q*LEN_W +: LEN_W]);
       end
     end
+  end
+
+  always_ff @(posedge clk) begin
+    head_units       <= request_units;
+    credit_stage_units <= cr_stage_units;
+    credit_far_units   <= cr_far_units;
   end
 
   // eligibility one cycle ahead
@@ -209,7 +219,7 @@ module usw_allocator
           far_ok   = far[o][c] >= FAR_W'(units);
           stage_ok = stage[o] >= units;
           candidate_next[c][o][i] = open;
-          eligible_next[c][o][i]  = open && far_ok && stage_ok && (!reserved_next[c][o] || reserved_input_next[c][o][i]);
+          eligible_next[c][o][i]  = open && far_ok && stage_ok && admit[c][o][i];
           if (c == 1) begin
             staging_short_next[o][i] = open && far_ok && !stage_ok;
           end
@@ -237,12 +247,22 @@ module usw_allocator
       for (int o = 0; o < PORTS; o++) begin
         for (int i = 0; i < PORTS; i++) begin
           ready[c][o][i]   = eligible[c][o][i] && in_free[i];
-          waiting[c][o][i] = candidate[c][o][i] && (!reserved[c][o] || reserved_input[c][o][i]) && in_free[i] && out_ok[o];
+          waiting[c][o][i] = candidate[c][o][i] && (!reserved[c][o] || reserved_input[c][o][i]) && in_free[i];
         end
         pick[c][o]     = round_robin(ready[c][o], out_after[c][o]);
         pick_any[c][o] = ready[c][o] != '0;
-        choice[c][o]   = round_robin(waiting[c][o], out_after[c][o]);
+        choice[c][o]   = round_robin(waiting[c][o], out_after[c][o]) & {PORTS{out_ok[o]}};
         reserve[c][o]  = !reserved[c][o] && (choice[c][o] & ~eligible[c][o]) != '0;
+      end
+    end
+
+    // inputs the reservations admit after this cycle
+    for (int c = 0; c < CLASSES; c++) begin
+      for (int o = 0; o < PORTS; o++) begin
+        reserve_clear[c][o] = out_granted[o] && int'(grant_tc1[o]) == c && grant_set[o] == reserved_input[c][o];
+        for (int i = 0; i < PORTS; i++) begin
+          admit[c][o][i] = reserved[c][o] ? reserve_clear[c][o] || reserved_input[c][o][i] : !reserve[c][o] || choice[c][o][i];
+        end
       end
     end
     for (int o = 0; o < PORTS; o++) begin
@@ -268,78 +288,107 @@ module usw_allocator
     end
   end
 
+  // frame starts, registered with the grant from the request inputs
+  always_comb begin
+    for (int i = 0; i < PORTS; i++) begin
+      start_class_next[i]  = (accept[i] & pick_any[1]) != '0;
+      start_output_next[i] = index_of(accept[i]);
+      start_unit_next[i]   = '0;
+      start_bytes_next[i]  = '0;
+      for (int o = 0; o < PORTS; o++) begin
+        logic [UNIT_W-1:0] unit;
+        logic [LEN_W-1:0]  bytes;
+        unit  = pick_any[1][o] ? rq_unit[i][(2*o+1)*UNIT_W +: UNIT_W] : rq_unit[i][2*o*UNIT_W +: UNIT_W];
+        bytes = pick_any[1][o] ? rq_bytes[i][(2*o+1)*LEN_W +: LEN_W] : rq_bytes[i][2*o*LEN_W +: LEN_W];
+        start_unit_next[i]  = start_unit_next[i] | (unit & {UNIT_W{accept[i][o]}});
+        start_bytes_next[i] = start_bytes_next[i] | (bytes & {LEN_W{accept[i][o]}});
+      end
+    end
+  end
+
   always_ff @(posedge clk) begin
     if (rst) begin
-      grant_set <= '0;
-      grant_tc1 <= '0;
-      in_free   <= '0;
+      grant_set    <= '0;
+      grant_tc1    <= '0;
+      grant_tc0    <= '1;
+      in_free      <= '0;
+      start_valid  <= '0;
+      start_class  <= '0;
+      start_output <= '0;
+      start_unit   <= '0;
+      start_bytes  <= '0;
     end else begin
-      grant_set <= grant_set_next;
-      grant_tc1 <= pick_any[1];
-      in_free   <= ~in_granted_next & ~in_hold_next;
+      grant_set    <= grant_set_next;
+      grant_tc1    <= pick_any[1];
+      grant_tc0    <= ~pick_any[1];
+      in_free      <= ~in_granted_next & ~in_hold_next;
+      start_valid  <= in_granted_next;
+      start_class  <= start_class_next;
+      start_output <= start_output_next;
+      start_unit   <= start_unit_next;
+      start_bytes  <= start_bytes_next;
     end
   end
 
   // granted frames, seen from both sides
   always_comb begin
-    for (int o = 0; o < PORTS; o++) begin
-      out_granted[o] = grant_set[o] != '0;
-      out_units[o]   = '0;
-      for (int i = 0; i < PORTS; i++) begin
-        logic [UNITS_W-1:0] units;
-        units        = grant_tc1[o] ? head_units[i][2*o+1] : head_units[i][2*o];
-        out_units[o] = out_units[o] | (units & {UNITS_W{grant_set[o][i]}});
-      end
-    end
     for (int i = 0; i < PORTS; i++) begin
-      in_outputs[i]   = '0;
-      in_queue[i]     = '0;
-      start_unit[i]   = '0;
-      start_bytes[i]  = '0;
-      start_class[i]  = 1'b0;
       for (int o = 0; o < PORTS; o++) begin
         in_outputs[i][o]   = grant_set[o][i];
         in_queue[i][2*o+1] = grant_set[o][i] && grant_tc1[o];
-        in_queue[i][2*o]   = grant_set[o][i] && !grant_tc1[o];
-        start_class[i]     = start_class[i] | (grant_set[o][i] && grant_tc1[o]);
+        in_queue[i][2*o]   = grant_set[o][i] && grant_tc0[o];
       end
-      for (int q = 0; q < QUEUES; q++) begin
-        start_unit[i]  = start_unit[i] | (head_unit[i][q] & {UNIT_W{in_queue[i][q]}});
-        start_bytes[i] = start_bytes[i] | (head_bytes[i][q] & {LEN_W{in_queue[i][q]}});
-      end
-      start_valid[i]  = in_outputs[i] != '0;
-      start_output[i] = index_of(in_outputs[i]);
-      in_beats[i]     = beats_of(start_bytes[i]);
+      in_beats[i] = beats_of(start_bytes[i]);
+      in_long[i]  = in_beats[i] > BEATS_W'(2);
+      in_rest[i]  = in_long[i] ? in_beats[i] - BEATS_W'(2) : '0;
+      in_drain[i] = in_beats[i] + BEATS_W'(DRAIN_EXTRA);
     end
     for (int i = 0; i < PORTS; i++) begin
-      in_hold_next[i] = start_valid[i] ? in_beats[i] > BEATS_W'(2) : in_left[i] > BEATS_W'(1);
+      in_hold_next[i] = start_valid[i] ? in_long[i] : in_left[i] > BEATS_W'(1);
     end
     for (int o = 0; o < PORTS; o++) begin
-      out_beats[o] = '0;
+      out_granted[o] = grant_set[o] != '0;
+      class_units[o] = '0;
+      out_rest[o]    = '0;
+      out_drain[o]   = '0;
       for (int i = 0; i < PORTS; i++) begin
-        out_beats[o] = out_beats[o] | (in_beats[i] & {BEATS_W{grant_set[o][i]}});
+        for (int c = 0; c < CLASSES; c++) begin
+          class_units[o][c] = class_units[o][c] | (head_units[i][2*o+c] & {UNITS_W{in_queue[i][2*o+c]}});
+        end
+        out_rest[o]  = out_rest[o] | (in_rest[i] & {BEATS_W{grant_set[o][i]}});
+        out_drain[o] = out_drain[o] | (in_drain[i] & {BEATS_W{grant_set[o][i]}});
       end
+      out_units[o] = class_units[o][0] | class_units[o][1];
     end
   end
 
-  // counts
+  // counts: the debit arrives late, so it is taken from the low bits only
+  // and their borrow selects the high bits
   always_comb begin
     for (int o = 0; o < PORTS; o++) begin
-      logic [STAGE_W+1:0] stage_debit;
-      logic [STAGE_W+1:0] stage_credit;
+      logic [STAGE_W+1:0]         stage_credit;
+      logic [STAGE_W+1:0]         stage_base;
+      logic [UNITS_W:0]           stage_low;
+      logic [STAGE_W-UNITS_W+1:0] stage_high;
 
       for (int c = 0; c < CLASSES; c++) begin
-        logic [FAR_W+1:0] far_debit;
-        logic [FAR_W+1:0] far_credit;
-        far_debit     = (out_granted[o] && int'(grant_tc1[o]) == c) ? (FAR_W+2)'(out_units[o]) : '0;
+        logic [FAR_W+1:0]         far_credit;
+        logic [FAR_W+1:0]         far_base;
+        logic [UNITS_W:0]         far_low;
+        logic [FAR_W-UNITS_W+1:0] far_high;
         far_credit    = credit_far_valid[o][c] ? (FAR_W+2)'(credit_far_units[o][c]) : '0;
-        far_sum[o][c] = (FAR_W+2)'(far[o][c]) + far_credit - far_debit;
+        far_base      = (FAR_W+2)'(far[o][c]) + far_credit;
+        far_low       = {1'b0, far_base[UNITS_W-1:0]} - {1'b0, class_units[o][c]};
+        far_high      = far_low[UNITS_W] ? far_base[FAR_W+1:UNITS_W] - 1'b1 : far_base[FAR_W+1:UNITS_W];
+        far_sum[o][c] = {far_high, far_low[UNITS_W-1:0]};
       end
 
       // staging returned while the link is down is dropped, because the count is reloaded when it comes up
-      stage_debit  = out_granted[o] ? (STAGE_W+2)'(out_units[o]) : '0;
       stage_credit = (credit_stage_valid[o] && link_up[o]) ? (STAGE_W+2)'(credit_stage_units[o]) : '0;
-      stage_sum[o] = (STAGE_W+2)'(stage[o]) + stage_credit - stage_debit;
+      stage_base   = (STAGE_W+2)'(stage[o]) + stage_credit;
+      stage_low    = {1'b0, stage_base[UNITS_W-1:0]} - {1'b0, out_units[o]};
+      stage_high   = stage_low[UNITS_W] ? stage_base[STAGE_W+1:UNITS_W] - 1'b1 : stage_base[STAGE_W+1:UNITS_W];
+      stage_sum[o] = {stage_high, stage_low[UNITS_W-1:0]};
     end
   end
 
@@ -372,7 +421,7 @@ module usw_allocator
         end else if (reserve[c][o]) begin
           reserved_next[c][o]       = 1'b1;
           reserved_input_next[c][o] = choice[c][o];
-        end else if (out_granted[o] && int'(grant_tc1[o]) == c && grant_set[o] == reserved_input[c][o]) begin
+        end else if (reserve_clear[c][o]) begin
           reserved_next[c][o] = 1'b0;
         end
       end
@@ -404,7 +453,7 @@ module usw_allocator
         end
         if (start_valid[i]) begin
           in_after[i] <= above(in_outputs[i]);
-          in_left[i]  <= (in_beats[i] > BEATS_W'(2)) ? in_beats[i] - BEATS_W'(2) : '0;
+          in_left[i]  <= in_rest[i];
         end else begin
           in_left[i] <= (in_left[i] != '0) ? in_left[i] - BEATS_W'(1) : '0;
         end
@@ -419,9 +468,9 @@ module usw_allocator
         // for a short frame, because its eligibility, mask and counts are
         // only then up to date
         if (out_granted[o]) begin
-          out_left[o] <= (out_beats[o] > BEATS_W'(2)) ? out_beats[o] - BEATS_W'(2) : '0;
+          out_left[o] <= out_rest[o];
           out_hold[o] <= 1'b1;
-          drain[o]    <= out_beats[o] + BEATS_W'(DRAIN_EXTRA);
+          drain[o]    <= out_drain[o];
         end else begin
           out_left[o] <= (out_left[o] != '0) ? out_left[o] - BEATS_W'(1) : '0;
           out_hold[o] <= out_left[o] > BEATS_W'(1);
@@ -446,6 +495,7 @@ module usw_allocator
 
   // checks
   for (genvar o = 0; o < PORTS; o++) begin : g_check_output
+    a_grant_class: assert property (@(posedge clk) disable iff (rst) grant_tc0[o] == !grant_tc1[o]);
     a_one_input: assert property (@(posedge clk) disable iff (rst) (grant_set[o] & (grant_set[o] - PORTS'(1))) == '0);
     a_stage_range: assert property (@(posedge clk) disable iff (rst) stage_sum[o] <= (STAGE_W+2)'(STAGE_UNITS));
     a_stage_covers: assert property (@(posedge clk) disable iff (rst) !out_granted[o] || stage[o] >= out_units[o]);
@@ -465,6 +515,8 @@ module usw_allocator
     a_head_valid: assert property (@(posedge clk) disable iff (rst) (in_queue[i] & ~head_valid[i]) == '0);
     a_head_fresh: assert property (@(posedge clk) disable iff (rst) (in_queue[i] & masked[i] & ~(head_tag[i] ^ granted_tag[i])) == '0);
     a_input_free: assert property (@(posedge clk) disable iff (rst) !start_valid[i] || $past(in_free[i]));
+    a_start_grant: assert property (@(posedge clk) disable iff (rst) start_valid[i] == (in_outputs[i] != '0));
+    a_start_queue: assert property (@(posedge clk) disable iff (rst) !start_valid[i] || (start_output[i] == index_of(in_outputs[i]) && start_class[i] == ((in_outputs[i] & grant_tc1) != '0)));
   end
 
 endmodule

@@ -67,6 +67,7 @@ module usw_input_buffer
   logic [UNIT_W-1:0]                read_next;
 
   logic [LEN_W-1:0]                 start_bytes_less;
+  logic                             start_single;
   logic                             issue_valid;
   logic                             issue_first;
   logic                             issue_last;
@@ -193,6 +194,7 @@ module usw_input_buffer
 
   // next beat: a new frame or the following line of the current one
   assign start_bytes_less = start_bytes - LEN_W'(1);
+  assign start_single     = start_bytes != '0 && start_bytes <= LEN_W'(8);
 
   always_comb begin
     issue_valid  = start_valid || read_active;
@@ -211,8 +213,8 @@ module usw_input_buffer
       issue_output = start_output;
       issue_unit   = start_unit;
       issue_beat   = 2'd0;
-      issue_last   = start_bytes_less[LEN_W-1:3] == '0;
-      issue_bytes  = issue_last ? start_bytes_less[2:0] : 3'd7;
+      issue_last   = start_single;
+      issue_bytes  = start_single ? start_bytes_less[2:0] : 3'd7;
     end
     issue_bank[0] = issue_valid && !issue_class && !issue_unit[UNIT_W-1];
     issue_bank[1] = issue_valid && !issue_class && issue_unit[UNIT_W-1];
@@ -232,7 +234,7 @@ module usw_input_buffer
       read_next       <= '0;
     end else begin
       if (start_valid) begin
-        read_active     <= start_bytes_less[LEN_W-1:3] != '0;
+        read_active     <= !start_single;
         read_class      <= start_class;
         read_output     <= start_output;
         read_left       <= start_bytes_less[LEN_W-1:3];
