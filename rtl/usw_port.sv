@@ -76,6 +76,7 @@ module usw_port
   logic rx_clock;
   logic tx_clock;
   logic core_rst;
+  logic port_rst_n;
   logic rx_rst;
   logic tx_rst;
 
@@ -185,16 +186,19 @@ module usw_port
     .rst_out   (core_rst)
   );
 
+  // either port reset stops both fifos, so the transmit side sends idle through a receive reset
+  assign port_rst_n = rx_rst_n & tx_rst_n;
+
   usw_reset_sync u_rx_reset (
     .clk       (rx_clock),
-    .rst_n_in  (rx_rst_n),
+    .rst_n_in  (port_rst_n),
     .test_mode (test_mode),
     .rst_out   (rx_rst)
   );
 
   usw_reset_sync u_tx_reset (
     .clk       (tx_clock),
-    .rst_n_in  (tx_rst_n),
+    .rst_n_in  (port_rst_n),
     .test_mode (test_mode),
     .rst_out   (tx_rst)
   );
