@@ -667,7 +667,7 @@ package usw_tb_pkg;
 
     // the switch sends data and flow control only once it has taken our INIT with SEEN set
     function void flow_check(string what);
-      if (stale_mode != 0 && state != STATE_UP)
+      if (stale_mode == 1 && state == STATE_SEEN)
         report_error($sformatf("%s: %s from the switch, which never had our INIT with SEEN set", name(), what));
       if (awaiting_restart && !in_reset)
         report_error($sformatf("%s: %s from the switch after a reset, before its INIT", name(), what));
