@@ -146,3 +146,15 @@ Pictures of the placed levels from runs B and 2:
 .. image:: usw_port_place.png
 
 .. image:: usw_top_place.png
+   * - `top_allocator_place <top_allocator_place.rst>`_
+     - 2026-12-24
+     - 4299eb9
+     - usw_top
+     - placement
+     - +63.3
+     - 0
+     - not judged
+     - not run
+     - not run
+     - not measured
+     - start fields of the grant from flops; failing endpoints 73 to 0
