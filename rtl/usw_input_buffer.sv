@@ -52,8 +52,11 @@ module usw_input_buffer
   logic                             link_class;
   logic [UNIT_W-1:0]                link_unit;
   logic [UNIT_W-1:0]                link_next;
-  logic [TC0_UNITS-1:0]             link_clock_tc0;
-  logic [TC1_UNITS-1:0]             link_clock_tc1;
+  localparam int NEXT_GROUP = 8;
+  localparam int NEXT_GROUP_W = $clog2(NEXT_GROUP);
+
+  logic [TC0_UNITS/NEXT_GROUP-1:0]  link_clock_tc0;
+  logic [TC1_UNITS/NEXT_GROUP-1:0]  link_clock_tc1;
   logic [TC0_UNITS-1:0][UNIT_W-1:0] next_tc0;
   logic [TC1_UNITS-1:0][UNIT_W-1:0] next_tc1;
 
@@ -158,38 +161,46 @@ module usw_input_buffer
     end
   end
 
-  for (genvar u = 0; u < TC0_UNITS; u++) begin : g_next_tc0
+  for (genvar g = 0; g < TC0_UNITS / NEXT_GROUP; g++) begin : g_next_tc0
     usw_clock_gate u_gate (
       .clk         (clk),
-      .enable      (link_valid && !link_class && link_unit == UNIT_W'(u)),
+      .enable      (link_valid && !link_class && link_unit[UNIT_W-1:NEXT_GROUP_W] == (UNIT_W-NEXT_GROUP_W)'(g)),
       .test_enable (scan_en),
-      .gated_clk   (link_clock_tc0[u])
+      .gated_clk   (link_clock_tc0[g])
     );
 
-    logic [UNIT_W-1:0] entry;
+    for (genvar k = 0; k < NEXT_GROUP; k++) begin : g_entry
+      logic [UNIT_W-1:0] entry;
 
-    always_ff @(posedge link_clock_tc0[u]) begin
-      entry <= link_next;
+      always_ff @(posedge link_clock_tc0[g]) begin
+        if (link_unit[NEXT_GROUP_W-1:0] == NEXT_GROUP_W'(k)) begin
+          entry <= link_next;
+        end
+      end
+
+      assign next_tc0[NEXT_GROUP*g+k] = entry;
     end
-
-    assign next_tc0[u] = entry;
   end
 
-  for (genvar u = 0; u < TC1_UNITS; u++) begin : g_next_tc1
+  for (genvar g = 0; g < TC1_UNITS / NEXT_GROUP; g++) begin : g_next_tc1
     usw_clock_gate u_gate (
       .clk         (clk),
-      .enable      (link_valid && link_class && link_unit == UNIT_W'(u)),
+      .enable      (link_valid && link_class && link_unit[UNIT_W-1:NEXT_GROUP_W] == (UNIT_W-NEXT_GROUP_W)'(g)),
       .test_enable (scan_en),
-      .gated_clk   (link_clock_tc1[u])
+      .gated_clk   (link_clock_tc1[g])
     );
 
-    logic [UNIT_W-1:0] entry;
+    for (genvar k = 0; k < NEXT_GROUP; k++) begin : g_entry
+      logic [UNIT_W-1:0] entry;
 
-    always_ff @(posedge link_clock_tc1[u]) begin
-      entry <= link_next;
+      always_ff @(posedge link_clock_tc1[g]) begin
+        if (link_unit[NEXT_GROUP_W-1:0] == NEXT_GROUP_W'(k)) begin
+          entry <= link_next;
+        end
+      end
+
+      assign next_tc1[NEXT_GROUP*g+k] = entry;
     end
-
-    assign next_tc1[u] = entry;
   end
 
   // next beat: a new frame or the following line of the current one

@@ -73,39 +73,49 @@ module usw_link_replay_table
     assert property (@(posedge clk) disable iff (rst) !(write_valid && write_class == c && used[c] == (OFFSET_W+1)'(REPLAY_LINES_PER_CLASS)));
   end
 
-  // frame entries, one clock gate a field
+  // frame entries, one clock gate a field for a group of eight
+  localparam int GROUP = 8;
+  localparam int GROUP_W = $clog2(GROUP);
+
   for (genvar c = 0; c < CLASSES; c++) begin : g_entry_class
-    for (genvar i = 0; i < WINDOW; i++) begin : g_entry
-      logic                start_clk;
-      logic                end_clk;
-      logic [OFFSET_W-1:0] line;
-      logic [LEN_W-1:0]    length;
+    for (genvar g = 0; g < WINDOW / GROUP; g++) begin : g_group
+      logic start_clk;
+      logic end_clk;
 
       usw_clock_gate u_start_gate (
         .clk         (clk),
-        .enable      (start_valid && start_class == c && start_index == 4'(i)),
+        .enable      (start_valid && start_class == c && start_index[3:GROUP_W] == (4-GROUP_W)'(g)),
         .test_enable (test_enable),
         .gated_clk   (start_clk)
       );
 
       usw_clock_gate u_end_gate (
         .clk         (clk),
-        .enable      (end_valid && end_class == c && end_index == 4'(i)),
+        .enable      (end_valid && end_class == c && end_index[3:GROUP_W] == (4-GROUP_W)'(g)),
         .test_enable (test_enable),
         .gated_clk   (end_clk)
       );
 
-      // no reset: an entry is looked up only for a frame that has been sent
-      always_ff @(posedge start_clk) begin
-        line <= head[c][OFFSET_W-1:0];
-      end
+      for (genvar k = 0; k < GROUP; k++) begin : g_entry
+        logic [OFFSET_W-1:0] line;
+        logic [LEN_W-1:0]    length;
 
-      always_ff @(posedge end_clk) begin
-        length <= end_bytes;
-      end
+        // no reset: an entry is looked up only for a frame that has been sent
+        always_ff @(posedge start_clk) begin
+          if (start_index[GROUP_W-1:0] == GROUP_W'(k)) begin
+            line <= head[c][OFFSET_W-1:0];
+          end
+        end
 
-      assign first_line[c][i] = line;
-      assign frame_bytes[c][i] = length;
+        always_ff @(posedge end_clk) begin
+          if (end_index[GROUP_W-1:0] == GROUP_W'(k)) begin
+            length <= end_bytes;
+          end
+        end
+
+        assign first_line[c][GROUP*g+k] = line;
+        assign frame_bytes[c][GROUP*g+k] = length;
+      end
     end
   end
 

@@ -126,42 +126,51 @@ module usw_router_queues
     link_next <= push_unit;
   end
 
-  // descriptor store
-  for (genvar e = 0; e < ENTRIES; e++) begin : g_entry
-    logic              bytes_clk;
-    logic              next_clk;
-    logic              bytes_write;
-    logic              next_write;
-    logic [LEN_W-1:0]  bytes;
-    logic [UNIT_W-1:0] next;
+  // descriptor store, one clock gate a field for a group of eight entries
+  localparam int GROUP = 8;
+  localparam int GROUP_W = $clog2(GROUP);
 
-    assign bytes_write = rst | (push_append & push_index == INDEX_W'(e));
-    assign next_write = rst | (link_valid & link_index == INDEX_W'(e));
+  for (genvar g = 0; g < ENTRIES / GROUP; g++) begin : g_group
+    logic bytes_clk;
+    logic next_clk;
 
     usw_clock_gate u_bytes_gate (
       .clk         (clk),
-      .enable      (bytes_write),
+      .enable      (rst | (push_append & push_index[INDEX_W-1:GROUP_W] == (INDEX_W-GROUP_W)'(g))),
       .test_enable (scan_en),
       .gated_clk   (bytes_clk)
     );
 
     usw_clock_gate u_next_gate (
       .clk         (clk),
-      .enable      (next_write),
+      .enable      (rst | (link_valid & link_index[INDEX_W-1:GROUP_W] == (INDEX_W-GROUP_W)'(g))),
       .test_enable (scan_en),
       .gated_clk   (next_clk)
     );
 
-    always_ff @(posedge bytes_clk) begin
-      bytes <= rst ? '0 : push_bytes;
-    end
+    for (genvar k = 0; k < GROUP; k++) begin : g_entry
+      logic [LEN_W-1:0]  bytes;
+      logic [UNIT_W-1:0] next;
 
-    always_ff @(posedge next_clk) begin
-      next <= rst ? '0 : link_next;
-    end
+      always_ff @(posedge bytes_clk) begin
+        if (rst) begin
+          bytes <= '0;
+        end else if (push_index[GROUP_W-1:0] == GROUP_W'(k)) begin
+          bytes <= push_bytes;
+        end
+      end
 
-    assign store_bytes[e] = bytes;
-    assign store_next[e] = next;
+      always_ff @(posedge next_clk) begin
+        if (rst) begin
+          next <= '0;
+        end else if (link_index[GROUP_W-1:0] == GROUP_W'(k)) begin
+          next <= link_next;
+        end
+      end
+
+      assign store_bytes[GROUP*g+k] = bytes;
+      assign store_next[GROUP*g+k] = next;
+    end
   end
 
   // queues

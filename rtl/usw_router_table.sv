@@ -18,23 +18,33 @@ module usw_router_table
 
   logic [PORT_W:0] entry [DEVICES];
 
-  // entries
-  for (genvar d = 0; d < DEVICES; d++) begin : g_entry
-    logic            entry_clk;
-    logic [PORT_W:0] value;
+  // entries, one clock gate for a group of eight
+  localparam int GROUP = 8;
+  localparam int GROUP_W = $clog2(GROUP);
+
+  for (genvar g = 0; g < DEVICES / GROUP; g++) begin : g_group
+    logic group_clk;
 
     usw_clock_gate u_gate (
       .clk         (clk),
-      .enable      (rst | (write_valid & write_index == DEVID_W'(d))),
+      .enable      (rst | (write_valid & write_index[DEVID_W-1:GROUP_W] == (DEVID_W-GROUP_W)'(g))),
       .test_enable (scan_en),
-      .gated_clk   (entry_clk)
+      .gated_clk   (group_clk)
     );
 
-    always_ff @(posedge entry_clk) begin
-      value <= rst ? '0 : write_entry;
-    end
+    for (genvar k = 0; k < GROUP; k++) begin : g_entry
+      logic [PORT_W:0] value;
 
-    assign entry[d] = value;
+      always_ff @(posedge group_clk) begin
+        if (rst) begin
+          value <= '0;
+        end else if (write_index[GROUP_W-1:0] == GROUP_W'(k)) begin
+          value <= write_entry;
+        end
+      end
+
+      assign entry[GROUP*g+k] = value;
+    end
   end
 
   // a lookup in the cycle of a write reads the old entry
