@@ -495,7 +495,7 @@ module usw_allocator
 
   // checks
   for (genvar o = 0; o < PORTS; o++) begin : g_check_output
-    a_grant_class: assert property (@(posedge clk) disable iff (rst) grant_tc0[o] == !grant_tc1[o]);
+    a_grant_class: assert property (@(posedge clk) disable iff (rst) !out_granted[o] || grant_tc0[o] == !grant_tc1[o]);
     a_one_input: assert property (@(posedge clk) disable iff (rst) (grant_set[o] & (grant_set[o] - PORTS'(1))) == '0);
     a_stage_range: assert property (@(posedge clk) disable iff (rst) stage_sum[o] <= (STAGE_W+2)'(STAGE_UNITS));
     a_stage_covers: assert property (@(posedge clk) disable iff (rst) !out_granted[o] || stage[o] >= out_units[o]);

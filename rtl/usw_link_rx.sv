@@ -109,13 +109,6 @@ module usw_link_rx
     .error             (parse_error)
   );
 
-  always_ff @(posedge clk) begin
-    if (rst) begin
-      ev_crc_error <= 1'b0;
-    end else begin
-      ev_crc_error <= parse_error;
-    end
-  end
 
   // link state
   link_state_t          link_state;
@@ -159,6 +152,15 @@ module usw_link_rx
   assign init_send = link_state == NONE || link_state == SEEN;
   assign init_seen = link_state == SEEN;
   assign link_up = link_state == UP;
+
+  // beats that a restarting end discards are not checked, so they count no error
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      ev_crc_error <= 1'b0;
+    end else begin
+      ev_crc_error <= parse_error && link_up;
+    end
+  end
 
   // frame events in arrival order
   logic [W+2:0]               queue [QUEUE_DEPTH];

@@ -4,6 +4,7 @@ module usw_link_tx
   input  logic                        clk,
   input  logic                        rst,
   input  logic                        test_enable,
+  input  logic                        link_ok,
 
   // crossbar beats, registered once
   input  logic                        xo_valid,
@@ -218,6 +219,8 @@ module usw_link_tx
   logic [OFFSET_W-1:0] lookup_line;
   logic [LEN_W-1:0]    lookup_bytes;
 
+  logic                flush;
+
   // pipeline stages matching the replay macro read
   logic [2:0]          stage_valid;
   logic [W-1:0]        stage_beat [3];
@@ -376,14 +379,16 @@ module usw_link_tx
     end
   end
 
-  // staging space goes back when a frame's last beat leaves
+  // staging space goes back a unit for every four beats that leave, and the
+  // last, partly used unit with the frame's last beat, so that the next frame
+  // to this output is granted while this one still drains
   always_ff @(posedge clk) begin
     if (rst) begin
       cr_stage_valid <= 1'b0;
       cr_stage_units <= '0;
     end else begin
-      cr_stage_valid <= send_data && frame_beats == frame_last_beat;
-      cr_stage_units <= 4'(frame_last_beat >> 2) + 4'd1;
+      cr_stage_valid <= send_data && (frame_beats[1:0] == 2'd3 || frame_beats == frame_last_beat);
+      cr_stage_units <= 4'd1;
     end
   end
 
@@ -543,9 +548,12 @@ module usw_link_tx
     .read_data    (memory_data)
   );
 
-  // stages toward the framer
+  // stages toward the framer, flushed while the fifos are stopped so that no
+  // beat prepared before a port reset goes out in the quiet time after it
+  assign flush = rst || !link_ok;
+
   always_ff @(posedge clk) begin
-    if (rst) begin
+    if (flush) begin
       stage_valid <= '0;
       stage_control <= '0;
       stage_start <= '0;
@@ -576,7 +584,7 @@ module usw_link_tx
 
   usw_link_framer u_framer (
     .clk          (clk),
-    .rst          (rst),
+    .rst          (flush),
     .beat_valid   (stage_valid[2]),
     .beat         (stage_beat[2]),
     .beat_control (stage_control[2]),
@@ -593,7 +601,7 @@ module usw_link_tx
   // words toward the transmit fifo
   usw_link_packer u_packer (
     .clk          (clk),
-    .rst          (rst),
+    .rst          (flush),
     .beat_valid   (framed_valid),
     .beat         (framed_beat),
     .beat_control (framed_control),

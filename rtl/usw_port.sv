@@ -329,6 +329,7 @@ module usw_port
   usw_link_tx u_link_tx (
     .clk               (core_clock),
     .rst               (core_rst),
+    .link_ok           (link_ok),
     .test_enable       (scan_en),
     .xo_valid          (xo_valid_in),
     .xo_first          (xo_first_in),

@@ -181,6 +181,7 @@ module tb_link;
       .clk               (core_clk),
       .rst               (rst),
       .test_enable       (1'b0),
+      .link_ok           (1'b1),
       .xo_valid          (xo_valid[e]),
       .xo_first          (xo_first[e]),
       .xo_last           (xo_last[e]),
