@@ -45,6 +45,20 @@ module usw_axi_regs
   input  logic [15:0]                       probe_stall
 );
 
+  // handshake outputs stay low while the register block is in reset, also at
+  // power-up, when cfg_clk stands still and their flops have not been reset yet
+  logic awready_q;
+  logic wready_q;
+  logic arready_q;
+  logic bvalid_q;
+  logic rvalid_q;
+
+  assign s_axi_awready = awready_q & ~axi_reset;
+  assign s_axi_wready = wready_q & ~axi_reset;
+  assign s_axi_arready = arready_q & ~axi_reset;
+  assign s_axi_bvalid = bvalid_q & ~axi_reset;
+  assign s_axi_rvalid = rvalid_q & ~axi_reset;
+
   localparam logic [31:0] ID_VALUE = 32'h5553_5701;
   localparam logic [1:0] RESP_OKAY = 2'b00;
   localparam logic [1:0] RESP_SLVERR = 2'b10;
@@ -244,13 +258,13 @@ module usw_axi_regs
 
   always_ff @(posedge clk) begin
     if (axi_reset) begin
-      s_axi_awready <= 1'b0;
-      s_axi_wready <= 1'b0;
-      s_axi_arready <= 1'b0;
+      awready_q <= 1'b0;
+      wready_q <= 1'b0;
+      arready_q <= 1'b0;
     end else begin
-      s_axi_awready <= idle_next & ~aw_held_next & ~read_alone_next;
-      s_axi_wready <= idle_next & ~w_held_next & ~read_alone_next;
-      s_axi_arready <= idle_next & ~ar_held_next & ~aw_held_next & ~w_held_next;
+      awready_q <= idle_next & ~aw_held_next & ~read_alone_next;
+      wready_q <= idle_next & ~w_held_next & ~read_alone_next;
+      arready_q <= idle_next & ~ar_held_next & ~aw_held_next & ~w_held_next;
     end
   end
 
@@ -330,37 +344,37 @@ module usw_axi_regs
   // write response
   always_ff @(posedge clk) begin
     if (reset) begin
-      s_axi_bvalid <= 1'b0;
+      bvalid_q <= 1'b0;
       s_axi_bresp <= RESP_OKAY;
     end else if (start_write & ~write_to_core) begin
-      s_axi_bvalid <= 1'b1;
+      bvalid_q <= 1'b1;
       s_axi_bresp <= write_error ? RESP_SLVERR : RESP_OKAY;
     end else if ((state == STATE_CORE) & core_taken) begin
-      s_axi_bvalid <= 1'b1;
+      bvalid_q <= 1'b1;
       s_axi_bresp <= RESP_OKAY;
     end else if (s_axi_bready) begin
-      s_axi_bvalid <= 1'b0;
+      bvalid_q <= 1'b0;
     end
   end
 
   // read response
   always_ff @(posedge clk) begin
     if (reset) begin
-      s_axi_rvalid <= 1'b0;
+      rvalid_q <= 1'b0;
       s_axi_rresp <= RESP_OKAY;
       s_axi_rdata <= '0;
     end else if (start_read & ~(~read_error & is_counter)) begin
-      s_axi_rvalid <= 1'b1;
+      rvalid_q <= 1'b1;
       s_axi_rresp <= read_error ? RESP_SLVERR : RESP_OKAY;
       s_axi_rdata <= read_value;
     end else if ((state == STATE_COUNTER) & (wait_count == 4'd0)) begin
       // READY stays low through the whole reload after a core reset, far
       // longer than the wait, so a count taken with READY high is whole
-      s_axi_rvalid <= 1'b1;
+      rvalid_q <= 1'b1;
       s_axi_rresp <= ready ? RESP_OKAY : RESP_SLVERR;
       s_axi_rdata <= ready ? counter_value : '0;
     end else if (s_axi_rready) begin
-      s_axi_rvalid <= 1'b0;
+      rvalid_q <= 1'b0;
     end
   end
 
