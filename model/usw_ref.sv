@@ -192,6 +192,18 @@ package usw_ref;
       end
     endfunction
 
+    // the frames each input owes this output and class next, for an error report
+    function string heads(int output_port, int traffic_class);
+      string text = "";
+      for (int i = 0; i < PORTS; i++)
+        foreach (expected[output_port][traffic_class][i][k]) begin
+          usw_ref_frame frame = expected[output_port][traffic_class][i][k];
+          text = {text, $sformatf("\n  expected %s%s", frame.describe(), frame.optional ? ", may be lost" : "")};
+          if (!frame.optional || k >= 2) break;
+        end
+      return text;
+    endfunction
+
     function int outstanding(int output_port = -1, bit mandatory_only = 1);
       int total = 0;
       for (int o = 0; o < PORTS; o++) begin

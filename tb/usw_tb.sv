@@ -274,6 +274,7 @@ module tb;
     int delay = axi_random.chance(30) ? axi_random.range(1, 3) : 0;
     while (write_busy) @(posedge core_clk);
     write_busy = 1;
+    cfg_edge();
     s_axi_awaddr = address;
     s_axi_awvalid = 1;
     s_axi_wdata = value;
@@ -342,6 +343,7 @@ module tb;
     int delay = axi_random.chance(30) ? axi_random.range(1, 3) : 0;
     while (read_busy) @(posedge core_clk);
     read_busy = 1;
+    cfg_edge();
     s_axi_araddr = address;
     s_axi_arvalid = 1;
     s_axi_rready = 0;
@@ -525,9 +527,11 @@ module tb;
     repeat (cycles) @(posedge core_clk);
   endtask
 
+  // up at both ends, with the credits of both ends known at the other
   function automatic bit links_up();
     foreach (links[p])
-      if (!links[p].link_up || !links[p].credit_known[0] || !links[p].credit_known[1]) return 0;
+      if (!links[p].link_up || !links[p].credit_known[0] || !links[p].credit_known[1] ||
+          !links[p].credit_given[0] || !links[p].credit_given[1]) return 0;
     return 1;
   endfunction
 
@@ -538,8 +542,8 @@ module tb;
       if ($realtime - start > timeout) begin
         string text = "";
         foreach (links[p])
-          text = {text, $sformatf(" %0d:%0d%0d%0d", p, links[p].link_up, links[p].credit_known[0],
-                                  links[p].credit_known[1])};
+          text = {text, $sformatf(" %0d:%0d%0d%0d%0d%0d", p, links[p].link_up, links[p].credit_known[0],
+                                  links[p].credit_known[1], links[p].credit_given[0], links[p].credit_given[1])};
         report_error({"links did not come up:", text});
         return;
       end
@@ -1157,7 +1161,10 @@ module tb;
     frames.delete();
     for (int k = 0; k < 8; k++)
       for (int p = 0; p < 4; p++) frames.push_back(send(p == 2 ? 7 : p, k % 2, 2, 288));
-    #200;
+    // the window opens at the first frame delivered, so that the inputs' own line time is not counted
+    start = $realtime;
+    bytes_before = links[2].bytes_received;
+    while (links[2].bytes_received == bytes_before && $realtime - start < 1000) #5;
     start = $realtime;
     bytes_before = links[2].bytes_received;
     #1000;
@@ -1243,8 +1250,9 @@ module tb;
     end
 
     // R5: axi_rst_n alone in the middle of a write, then a read in the first cycle after it
+    // the entry written carries no traffic, because a write cut by the reset may or may not reach the copies
     fork
-      axi_write(device_address(3), 32'h8000_0007, 4'hF, response);
+      axi_write(device_address(64), 32'h8000_0007, 4'hF, response);
       begin
         wait (s_axi_awvalid === 1'b1);
         cfg_edge();
@@ -1253,6 +1261,7 @@ module tb;
       end
     join
     for (int d = 0; d < 2 * PORTS; d++) expect_read(device_address(d), 0, OKAY, 32'hffff_fff8);
+    expect_read(device_address(64), 0, OKAY, 32'hffff_fff8);
     #300;
     rewrite_routes();
 
@@ -1441,6 +1450,16 @@ module tb;
     trace_axi = $test$plusargs("trace_axi");
     forget_master_table();
     if (!$value$plusargs("limit_ns=%f", limit)) limit = 60000;
+
+    // the design's assertions hold only once the power-up reset has reached its registers, a few edges after time 0
+    $assertoff;
+    fork
+      begin
+        repeat (8) @(posedge core_clk);
+        $asserton;
+      end
+    join_none
+
     fork
       begin
         #(limit);

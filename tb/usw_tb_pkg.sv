@@ -164,6 +164,7 @@ package usw_tb_pkg;
     realtime quiet_until;
     bit init_answer;
     bit restart_expected;
+    bit own_restart;
     bit awaiting_restart;
     int stale_mode;
     int stale_count;
@@ -183,6 +184,8 @@ package usw_tb_pkg;
     bit [7:0] credit_count [CLASSES];
     bit [7:0] charged [CLASSES];
     bit credit_known [CLASSES];
+    bit switch_up;
+    bit credit_given [CLASSES];
     bit replay_active [CLASSES];
     int replay_position [CLASSES];
     int cycles_since_progress [CLASSES];
@@ -244,13 +247,15 @@ package usw_tb_pkg;
       awaiting_restart = 0;
       stale_mode = 0;
       stale_count = 0;
-      afc_refresh = 96;
+      // AFC_REFRESH is 256 core cycles, about 63 cycles of this clock
+      afc_refresh = 63;
       buffer_units[0] = 64;
       buffer_units[1] = 32;
       drain_delay = 0;
       drain_hold[0] = 0;
       drain_hold[1] = 0;
       restart_expected = 1;
+      own_restart = 0;
       in_reset = 0;
       check_idle = 0;
       check_known = 0;
@@ -300,6 +305,7 @@ package usw_tb_pkg;
       frame_beats.delete();
       drain.delete();
       refresh_count = 0;
+      switch_up = 0;
       for (int c = 0; c < CLASSES; c++) begin
         foreach (unacked[c][k]) model.frame_uncertain(unacked[c][k]);
         unacked[c].delete();
@@ -308,6 +314,7 @@ package usw_tb_pkg;
         credit_count[c] = 0;
         charged[c] = 0;
         credit_known[c] = 0;
+        credit_given[c] = 0;
         replay_active[c] = 0;
         replay_position[c] = 0;
         cycles_since_progress[c] = 0;
@@ -333,6 +340,7 @@ package usw_tb_pkg;
     function void restart();
       restarts++;
       restart_expected = 1;
+      own_restart = 1;
       counter_slack();
       model.output_uncertain(port);
       clear_link();
@@ -450,6 +458,7 @@ package usw_tb_pkg;
         if (afc_pending[c] && $realtime >= suppress_afc_until[c]) begin
           afc_pending[c] = 0;
           acknowledged_sent[c] = last_accepted[c];
+          if (switch_up) credit_given[c] = 1;
           return control_beat(SYM_AFC, c, last_accepted[c], 8'((initial_units[c] + freed_units[c]) % 256));
         end
       if (!send_enable) return idle_beat();
@@ -550,6 +559,7 @@ package usw_tb_pkg;
       stale_count++;
       if (stale_mode == 1 && state == STATE_SEEN) begin
         if (stale_count % 8 == 0) return ghost_beat();
+        if (stale_count % 8 == 4) return control_beat(SYM_NAC, stale_count % 2, 5'(stale_count));
         return control_beat(SYM_AFC, stale_count % 2, 5'(stale_count), 8'd64);
       end
       if (stale_mode == 2 && state == STATE_UP && awaiting_restart && !in_reset && $realtime < quiet_until - 100)
@@ -579,7 +589,10 @@ package usw_tb_pkg;
         return;
       end
       unpack_word(data, flag, first, second);
+
+      // beats dropped here end any frame that the reset cut
       if (in_reset || $realtime < quiet_until) begin
+        frame_active = 0;
         if ((check_idle || !in_reset) && (first != idle_beat() || second != idle_beat()))
           report_error($sformatf("%s: beats %h/%h %h/%h while the port is in reset, IDLE expected", name(),
                                  first.flag, first.data, second.flag, second.data));
@@ -601,6 +614,16 @@ package usw_tb_pkg;
         report_error($sformatf("%s: symbol error, flags %b", name(), beat.flag));
         return;
       end
+
+      // until it is up again this end takes only INIT, so the rest of a frame cut by its own restart is dropped
+      if (state != STATE_UP && !(beat.flag == 8'h01 && symbol == SYM_INIT)) begin
+        frame_active = 0;
+        if (state == STATE_SEEN && beat.flag == 8'h01 && symbol inside {SYM_SOF, SYM_AFC, SYM_NAC})
+          flow_check("a data or flow control beat");
+        return;
+      end
+      if (state != STATE_UP) frame_active = 0;
+
       if (frame_active) begin
         if (beat.flag == 8'h00) begin
           frame_beats.push_back(beat);
@@ -681,15 +704,23 @@ package usw_tb_pkg;
         report_error($sformatf("%s: the switch took an INIT with UP set as a restart", name()));
       if (!in_reset) awaiting_restart = 0;
       case (state)
-        STATE_NONE: if (!up && stale_mode == 0) state = STATE_SEEN;
+        STATE_NONE: begin
+          if (!up && stale_mode != 2) state = STATE_SEEN;
+
+          // the switch left UP only on our INIT, so frames it staged until then may be lost too
+          if (!up && own_restart) begin
+            own_restart = 0;
+            model.output_uncertain(port);
+          end
+        end
         STATE_SEEN: if (seen && stale_mode == 0) come_up();
         STATE_UP: begin
           if (!seen) begin
             if (!restart_expected) report_error($sformatf("%s: the switch restarted the link unasked", name()));
             restarts++;
             awaiting_restart = 0;
-      stale_mode = 0;
-      stale_count = 0;
+            stale_mode = 0;
+            stale_count = 0;
             counter_slack();
             model.output_uncertain(port);
             clear_link();
@@ -706,6 +737,13 @@ package usw_tb_pkg;
       int step;
       if (!far_end_up()) return;
       afcs_seen++;
+
+      // the switch is up, so from now on it takes our credit count; send it at once
+      if (!switch_up) begin
+        switch_up = 1;
+        afc_pending[0] = 1;
+        afc_pending[1] = 1;
+      end
       if (ignore_afc[c] > 0) begin
         ignore_afc[c]--;
         return;
@@ -836,7 +874,8 @@ package usw_tb_pkg;
       if (frame == null) begin
         string text = "";
         for (int i = 0; i < length && i < 12; i++) text = {text, $sformatf(" %02h", data[i])};
-        report_error($sformatf("%s: unexpected frame TC%0d of %0d bytes:%s", name(), c, length, text));
+        report_error($sformatf("%s: unexpected frame TC%0d of %0d bytes:%s%s", name(), c, length, text,
+                               model.heads(port, c)));
         return;
       end
       if (frame.sent_at > 0) begin
