@@ -21,7 +21,7 @@ $(BENCH_DIR)/obj/Vtb: $(BENCH_RTL) $(BENCH_CELLS) $(BENCH_SOURCES)
 bench-%: $(BENCH_DIR)/obj/Vtb
 	@mkdir -p $(BENCH_DIR)/runs
 	@start=$$(date +%s.%N); \
-	$(BENCH_DIR)/obj/Vtb +test=$* +seed=$(BENCH_SEED) +period_ns=0.851 > $(BENCH_DIR)/runs/$*.log 2>&1; \
+	$(BENCH_DIR)/obj/Vtb +test=$* +seed=$(BENCH_SEED) +period_ns=0.851 +verilator+quiet > $(BENCH_DIR)/runs/$*.log 2>&1; \
 	status=$$?; end=$$(date +%s.%N); \
 	printf '%-14s %6.2f s  %s\n' $* $$(echo "$$end - $$start" | bc) "$$(tail -1 $(BENCH_DIR)/runs/$*.log)"; \
 	tail -1 $(BENCH_DIR)/runs/$*.log | grep -qx 'BENCH PASS' && ! grep -q 'BENCH FAIL' $(BENCH_DIR)/runs/$*.log
