@@ -14,7 +14,8 @@ early: $(foreach level,$(LEVELS),early-$(level))
 ci:
 	.ci/run
 
-# every level from a clean build as far as the flow reaches, then sign-off and the project's own checks
+# every level from a clean build as far as the flow reaches, then sign-off and the project's own checks,
+# each of which must also fail on a bad input
 signoff:
 	rm -rf $(foreach level,$(LEVELS),$(BUILD)/$($(level)_TOP))
 	$(MAKE) synth $(foreach level,$(LEVELS),$(foreach group,$(LAYOUT_GROUPS),$(if $(wildcard flow/settings/$($(level)_TOP).tcl),$(group)-$(level))))
@@ -25,6 +26,7 @@ signoff:
 	for top in $(foreach level,$(LEVELS),$($(level)_TOP)); do \
 		signoff run signoff/$$top.toml || status=1; \
 	done; \
+	$(MAKE) checks checks-selftest || status=1; \
 	exit $$status
 
 clean:
