@@ -4,6 +4,9 @@ create_clock -name scan_clk -period 10000 [get_ports scan_clk]
 set_clock_uncertainty -setup 300 [get_clocks scan_clk]
 set_clock_uncertainty -hold 10 [get_clocks scan_clk]
 
+# clock transition at every pin of the trees, as the clock chapter budgets it
+set_max_transition 80 -clock_path [all_clocks]
+
 if {[info exists ::clock_tree_built] && $::clock_tree_built} {
     set_propagated_clock [all_clocks]
 }
@@ -33,8 +36,10 @@ source /opt/signoff/sdc.tcl
 # the top gives each partition chain 40% of the period at its own ports, and
 # its wiring between port and partition pin up to 10% more, so half the period
 # lies outside the partition each way
+# the receive chains begin on falling-edge flops, which capture scan_in at half
+# the period, so scan_in gets a quarter of the period outside and a quarter inside
 set scan_outside [at_mean_arrival scan_clk]
-set_input_delay {*}$scan_outside -max 5000 [get_ports {scan_in[*]}]
+set_input_delay {*}$scan_outside -max 2500 [get_ports {scan_in[*]}]
 set_input_delay {*}$scan_outside -min 0 [get_ports {scan_in[*]}]
 set_output_delay {*}$scan_outside -max 5000 [get_ports {scan_out[*]}]
 set_output_delay {*}$scan_outside -min 0 [get_ports {scan_out[*]}]

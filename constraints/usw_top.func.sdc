@@ -16,6 +16,9 @@ set_clock_uncertainty -setup 51.1 [get_clocks cfg_clk]
 set_clock_uncertainty -setup 102.9 [get_clocks {p*_rx_clk p*_tx_clk}]
 set_clock_uncertainty -hold 10 [all_clocks]
 
+# clock transition at every pin of the trees, as the clock chapter budgets it
+set_max_transition 80 -clock_path [all_clocks]
+
 if {[info exists ::clock_tree_built] && $::clock_tree_built} {
     set_propagated_clock [all_clocks]
 }

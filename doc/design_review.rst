@@ -41,9 +41,9 @@ Findings
      - bench ``review``: the hotspot, with a bound on every head's wait
    * - R5
      - with the divider held by ``axi_rst_n``, ``cfg_clk`` stops, the register block's synchronous reset never acts, and ``bvalid`` is unknown after release
-     - serious `
-     - ``cfg_clk`` runs through every reset but power-up; `axi_rst_n`` is synchronized and stretched over two             s ``cfg_clk`` edges; write responses wait for the core stage
-     - bench ``resets``: power-up in four tates; ``axi_rst_n`` alone mid-write, then a read in the first cycle
+     - serious
+     - ``cfg_clk`` runs through every reset but power-up, ``axi_rst_n`` is synchronized and stretched over two ``cfg_clk`` edges, and write responses wait for the core stage; the handshake outputs are gated by the ``core_clk`` copy of the reset, so they are low at power-up before ``cfg_clk`` runs
+     - bench ``resets``: ``axi_rst_n`` alone mid-write, then a read in the first cycle; the four-state reset check: every control output known after power-up
    * - R6
      - ``rx_rst_n`` alone drops the write pointer while the core side runs, which then reads stale words
      - serious

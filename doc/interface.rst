@@ -227,7 +227,9 @@ Credits at the top
 For each output the top keeps a far-end credit count per class and a staging
 count shared by both classes (12 units after reset). A grant of a frame of
 ``n`` units needs ``n`` in both counts and subtracts ``n`` from both in the
-same cycle. ``cr_stage_units`` and ``cr_far_units`` add to them. While
+same cycle. ``cr_stage_units`` and ``cr_far_units`` add to them. The
+transmitter returns staging space one unit at a time, for every four beats
+that leave staging and with a frame's last beat. While
 ``cr_link_up`` is low the output gets no grant, its far-end counts are held
 at zero and its reservations are cleared. Once the frame in flight to it has
 passed, the top raises ``xo_quiet``. The partition raises ``cr_link_up`` only

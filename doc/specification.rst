@@ -71,8 +71,11 @@ The beats enter the 48-beat staging FIFO of ``usw_link_tx``. The link layer
 gives each frame a sequence number of its class, frames it with SOF, EOF and
 CRC-16, and keeps its data beats in the class's region of the replay buffer
 until they are acknowledged. AFC, NAC and INIT beats are sent between frames
-ahead of the next SOF. When a frame's last beat leaves staging, its units are
-returned to the top's staging count. ``usw_tx_fifo`` moves the words to
+ahead of the next SOF. Staging space goes back to the top's staging count a
+unit for every four beats that leave staging, and the last, partly used unit
+with the frame's last beat. The next frame to the output is then granted
+while this one still drains, so that a stream of 288-byte frames keeps the
+line busy. ``usw_tx_fifo`` moves the words to
 ``tx_clk`` and ``usw_lane_dist`` spreads them over the four lanes. Transmit
 data is launched from the rising edge of ``tx_clk``.
 
@@ -204,6 +207,11 @@ clock          insertion delay     measured from               skew
 ``rx_clk``     380 ps at most      partition pin               60 ps
 ``tx_clk``     380 ps at most      partition pin               60 ps
 =============  ==================  ==========================  ==============
+
+Every pin of every clock tree (buffers, gates, muxes and register clock
+pins) sees a transition of at most 80 ps at the slow corner. The SDC of each
+level and mode states this limit with ``set_max_transition -clock_path``, and
+the project's clock check reads it at every corner.
 
 The macro clock pins hang on the register tree, not on a separate macro
 tree. The register block's sinks sit ahead of the ``core_clk`` sinks that are
