@@ -75,8 +75,10 @@ if {$floorplan(shape) eq "L"} {
   set halo $macros(row_halo)
 
   # five partitions and four channels across, partition, band and partition up the west leg
-  set die_width [snap [expr {2 * $floorplan(edge) + 5 * $partition_width + 4 * $floorplan(channel)}] \
-    $floorplan(width_step)]
+  # the partition pitch is rounded up to the step, as the macro placement does
+  set pitch [expr {ceil(($partition_width + $floorplan(channel)) / $floorplan(width_step)) * $floorplan(width_step)}]
+  set die_width [expr {ceil((2 * $floorplan(edge) + 4 * $pitch + $partition_width) / $floorplan(width_step)) \
+    * $floorplan(width_step)}]
   set leg [expr {$floorplan(strip) + $partition_height}]
   # the centre band holds both buffer rows and, between them over two columns, the allocator and crossbar
   set buffer_row [expr {$macros(partition_gap) + $buffer_height + $halo}]

@@ -82,14 +82,15 @@ if {[info exists floorplan(partition_master)]} {
   set master [[dict get $partitions 0] getMaster]
   set partition_width [$master getWidth]
   set partition_height [$master getHeight]
-  set pitch [expr {$partition_width + [um $floorplan(channel)]}]
+  # the pitch is rounded up to the placement grid, so that no channel comes out under its width
+  set pitch [expr {int(ceil(double($partition_width + [um $floorplan(channel)]) / $grid_x)) * $grid_x}]
   set south_y [snap_step [um $floorplan(strip)]]
   set north_y [snap_step [expr {$die_height - [um $floorplan(strip)] - $partition_height}]]
   set inward_edges [dict create]
   foreach row {south north} {
     set column 0
     foreach index $floorplan(${row}_ports) {
-      set x [expr {round(double([um $floorplan(edge)] + $column * $pitch) / $grid_x) * $grid_x}]
+      set x [expr {round(double([um $floorplan(edge)]) / $grid_x) * $grid_x + $column * $pitch}]
       if {$row eq "south"} {
         place_macro [dict get $partitions $index] $x $south_y R0
         dict set inward_edges $index [list $x [expr {$south_y + $partition_height}] 1]
