@@ -1,8 +1,8 @@
 source [file join [file dirname [info script]] load.tcl]
 
-# timing view of the one corner whose libraries are loaded
-# written ahead of the obstructions below, which would send every wire estimate round the core
-estimate_parasitics -placement
+# timing view of the one corner whose libraries are loaded, on the routed wires
+# written ahead of the obstructions below
+extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules -for_timing
 write_timing_model -library_name $::env(VIEW_NAME) $::env(OUT_LIB)
 
 # the top may route over the partition only above its own routing layers

@@ -9,9 +9,19 @@ if {[info exists ::env(ADDITIONAL_LEFS)]} {
 }
 read_def $::env(IN_DEF)
 
-# cells, macros and pins, without the grid
+# cells, macros and pins, and the layers named in IMAGE_LAYERS
+set shown {}
+if {[info exists ::env(IMAGE_LAYERS)]} {
+  set shown $::env(IMAGE_LAYERS)
+}
 set options {}
 foreach layer {M1 M2 M3 M4 M5 M6 M7 M8 M9} {
-  lappend options -display_option [list Layers/$layer false]
+  if {[lsearch -exact $shown $layer] < 0} {
+    lappend options -display_option [list Layers/$layer false]
+  }
 }
-save_image -width 2400 {*}$options $::env(OUT_IMAGE)
+set width 2400
+if {[info exists ::env(IMAGE_WIDTH)]} {
+  set width $::env(IMAGE_WIDTH)
+}
+save_image -width $width {*}$options $::env(OUT_IMAGE)

@@ -8,9 +8,23 @@ proc env_list {name} {
   return {}
 }
 
-# libraries
-foreach lib [concat $::env(LIB_FILES) [env_list ADDITIONAL_LIBS]] {
-  read_liberty $lib
+# libraries, one set a corner where the stage is given several
+if {[info exists ::env(LIB_FILES_TT)]} {
+  define_corners {*}$corners
+  foreach corner $corners {
+    if {$corner eq "SS"} {
+      set libs [concat $::env(LIB_FILES) [env_list ADDITIONAL_LIBS]]
+    } else {
+      set libs [concat $::env(LIB_FILES_$corner) [env_list ADDITIONAL_LIBS_$corner]]
+    }
+    foreach lib $libs {
+      read_liberty -corner $corner $lib
+    }
+  }
+} else {
+  foreach lib [concat $::env(LIB_FILES) [env_list ADDITIONAL_LIBS]] {
+    read_liberty $lib
+  }
 }
 
 # design
@@ -115,4 +129,24 @@ proc save_stage {} {
   if {[info exists ::env(OUT_DEF)]} {
     write_def $::env(OUT_DEF)
   }
+}
+
+# worst setup and hold slack by corner, in ps
+proc report_corners {stage} {
+  foreach corner $::corners {
+    set line "$stage: $corner"
+    foreach {check min_max} {setup max hold min} {
+      set slack ""
+      foreach path [find_timing_paths -corner $corner -path_delay $min_max -group_path_count 1] {
+        set value [get_property $path slack]
+        if {$slack eq "" || $value < $slack} {
+          set slack $value
+        }
+      }
+      append line [format "  %s %.1f ps" $check $slack]
+    }
+    puts $line
+  }
+  puts [format "%s: tns setup %.1f ps  hold %.1f ps" $stage [sta::total_negative_slack_cmd max] \
+    [sta::total_negative_slack_cmd min]]
 }

@@ -37,12 +37,22 @@ top_RESETS = core_rst_n axi_rst_n $(foreach port,$(PORTS),p$(port)_rx_rst_n p$(p
 # layout steps in order, each run by flow/NAME.tcl on the database before it
 FLOORPLAN_STEPS = 2_1_floorplan 2_2_macros 2_3_pins 2_4_pdn 2_5_scan_swap
 PLACE_STEPS = 3_1_global_place 3_2_scan_stitch 3_3_place
-LAYOUT_STEPS = $(FLOORPLAN_STEPS) $(PLACE_STEPS)
+CTS_STEPS = 4_1_cts 4_2_cts_repair
+ROUTE_STEPS = 5_1_global_route 5_2_detailed_route 5_3_fill
+FINAL_STEPS = 6_1_eco 6_2_final
+LAYOUT_STEPS = $(FLOORPLAN_STEPS) $(PLACE_STEPS) $(CTS_STEPS) $(ROUTE_STEPS) $(FINAL_STEPS)
 # the scan flops' inputs are open from the swap until the stitch
 SCAN_OPEN_STEPS = 2_5_scan_swap 3_1_global_place
-LAYOUT_GROUPS = floorplan place
+LAYOUT_GROUPS = floorplan place cts route final
 floorplan_STEPS = $(FLOORPLAN_STEPS)
 place_STEPS = $(PLACE_STEPS)
+cts_STEPS = $(CTS_STEPS)
+route_STEPS = $(ROUTE_STEPS)
+final_STEPS = $(FINAL_STEPS)
+# steps from the clock tree on time every corner in one session
+CORNER_STEPS = $(CTS_STEPS) $(ROUTE_STEPS) $(FINAL_STEPS)
+# the functional mode is repaired up to routing, the ECO takes the shift mode
+ECO_STEPS = 6_1_eco
 step_script = flow/$(subst $(space),_,$(wordlist 3,9,$(subst _, ,$(1)))).tcl
 space = $(empty) $(empty)
 
@@ -57,12 +67,24 @@ PARTITION_VIEWS = $(BUILD)/usw_port/abstract
 top_MACRO_LEFS = $(PLATFORM_DIR)/lef/fakeregfile_128x64.lef $(PARTITION_VIEWS)/usw_port.lef
 top_MACRO_LIBS = $(LIB_DIR)/fakeregfile_128x64.lib $(PARTITION_VIEWS)/usw_port_SS.lib
 top_LAYOUT_NEEDS = abstract-port
+top_MACRO_LIBS_TT = $(LIB_DIR)/fakeregfile_128x64.lib $(PARTITION_VIEWS)/usw_port_TT.lib
+top_MACRO_LIBS_FF = $(LIB_DIR)/fakeregfile_128x64.lib $(PARTITION_VIEWS)/usw_port_FF.lib
+port_MACRO_LIBS_TT = $(port_MACRO_LIBS)
+port_MACRO_LIBS_FF = $(port_MACRO_LIBS)
+
+# the partition's own stream goes into the top's
+top_MACRO_GDS = $(BUILD)/usw_port/6_2_final.gds
+port_MACRO_GDS =
+
+# the final step writes the netlist, the layout stream and one SPEF a corner
+FINAL_OUTPUTS = .v .gds _SS.spef _TT.spef _FF.spef
 
 # partition views, one session a corner, from the functional SDC read as a view
 VIEW_CORNERS = SS TT FF
 VIEW_LIB_FILES = $(foreach vt,LVT SLVT RVT SRAM,$(call corner_libs,$(vt),$(1)))
 
 STAGE = python3 scripts/stage.py
+PYTHON_EXE ?= python3
 
 define level_rules
 $(1)_DIR = $(BUILD)/$$($(1)_TOP)
@@ -136,12 +158,20 @@ step-$(1)-$(2): $$(if $(3),step-$(1)-$(3),synth-$(1) $$($(1)_LAYOUT_NEEDS))
 	@$$(STAGE) --name $(2)-$(1) --stamp $$($(1)_DIR)/$(2).stamp --log $$($(1)_DIR)/logs/$(2).log \
 		$$(foreach file,$$(call step_script,$(2)) flow/load.tcl flow/settings/$$($(1)_TOP).tcl $$(LAYOUT_TOOL_FILES) \
 			constraints/$$($(1)_TOP).func.sdc $$($(1)_MACRO_LEFS) $$($(1)_MACRO_LIBS) \
+			$$(if $$(filter $(2),$$(ECO_STEPS)),constraints/$$($(1)_TOP).shift.sdc) \
+			$$(if $$(filter $(2),$$(CORNER_STEPS)),$$($(1)_MACRO_LIBS_TT) $$($(1)_MACRO_LIBS_FF)) \
+			$$(if $$(filter $(2),6_2_final),flow/gds.py $$($(1)_MACRO_GDS)) \
 			$$(if $(3),$$($(1)_DIR)/$(3).odb,$$($(1)_DIR)/1_synth.v),--input $$(file)) \
 		--output $$($(1)_DIR)/$(2).odb --output $$($(1)_DIR)/$(2).def \
+		$$(if $$(filter $(2),6_2_final),$$(foreach suffix,$$(FINAL_OUTPUTS),--output $$($(1)_DIR)/$(2)$$(suffix))) \
 		-- env LEVEL=$$($(1)_TOP) PLATFORM_DIR=$$(PLATFORM_DIR) THREADS=$$(LAYOUT_THREADS) \
 		TECH_LEF=$$(TECH_LEF) SC_LEF="$$(SC_LEF)" ADDITIONAL_LEFS="$$($(1)_MACRO_LEFS)" \
 		LIB_FILES="$$(LAYOUT_LIB_FILES)" ADDITIONAL_LIBS="$$($(1)_MACRO_LIBS)" \
-		NETLIST=$$($(1)_DIR)/1_synth.v SDC=constraints/$$($(1)_TOP).func.sdc \
+		$$(if $$(filter $(2),$$(CORNER_STEPS)),LIB_FILES_TT="$$(call VIEW_LIB_FILES,TT)" LIB_FILES_FF="$$(call VIEW_LIB_FILES,FF)" \
+			ADDITIONAL_LIBS_TT="$$($(1)_MACRO_LIBS_TT)" ADDITIONAL_LIBS_FF="$$($(1)_MACRO_LIBS_FF)") \
+		$$(if $$(filter $(2),6_2_final),PYTHON_EXE=$$(PYTHON_EXE) MACRO_GDS="$$($(1)_MACRO_GDS)" \
+			GDS_SCRIPT=flow/gds.py OUT_PREFIX=$$($(1)_DIR)/$(2)) \
+		NETLIST=$$($(1)_DIR)/1_synth.v SDC=constraints/$$($(1)_TOP).$$(if $$(filter $(2),$$(ECO_STEPS)),shift,func).sdc \
 		$$(if $(3),IN_DB=$$($(1)_DIR)/$(3).odb) OUT_DB=$$($(1)_DIR)/$(2).odb OUT_DEF=$$($(1)_DIR)/$(2).def \
 		SCAN_CHAINS_FILE=$$($(1)_DIR)/scan_chains.txt \
 		$$(LAYOUT_COMMAND) $$(call step_script,$(2))
@@ -162,12 +192,28 @@ endef
 
 $(foreach level,$(LEVELS),$(foreach group,$(LAYOUT_GROUPS),$(eval $(call group_rule,$(level),$(group)))))
 
-# views from the placed partition until it is routed
-ABSTRACT_SOURCE = $(port_DIR)/$(lastword $(PLACE_STEPS)).odb
+# picture of the routed layout, drawn from the DEF by the open tool, with the
+# top signal layer only and at half the width, since every layer gives a picture of over 10 MB
+port_IMAGE_LAYERS = M6
+top_IMAGE_LAYERS = M7
 
-$(PARTITION_VIEWS)/view.sdc: place-port
+define image_rule
+image-$(1):
+	env QT_QPA_PLATFORM=offscreen TECH_LEF=$$(TECH_LEF) SC_LEF="$$(SC_LEF)" ADDITIONAL_LEFS="$$($(1)_MACRO_LEFS)" \
+		IN_DEF=$$($(1)_DIR)/$$(lastword $$(FINAL_STEPS)).def OUT_IMAGE=runs/$$($(1)_TOP)_route.png \
+		IMAGE_LAYERS="$$($(1)_IMAGE_LAYERS)" IMAGE_WIDTH=1200 openroad -exit -no_splash flow/image.tcl
+
+.PHONY: image-$(1)
+endef
+
+$(foreach level,$(LEVELS),$(eval $(call image_rule,$(level))))
+
+# views from the routed partition, with its clock tree propagated
+ABSTRACT_SOURCE = $(port_DIR)/$(lastword $(FINAL_STEPS)).odb
+
+$(PARTITION_VIEWS)/view.sdc: final-port
 	@mkdir -p $(PARTITION_VIEWS)
-	printf 'set timing_view 1\nsource constraints/usw_port.func.sdc\n' >$@
+	printf 'set timing_view 1\nset clock_tree_built 1\nsource constraints/usw_port.func.sdc\n' >$@
 
 define view_rule
 abstract-port-$(1): $(PARTITION_VIEWS)/view.sdc

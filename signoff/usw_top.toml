@@ -3,7 +3,8 @@ design = "design.json"
 
 [files]
 synth = "build/usw_top/1_synth.v"
-def = "build/usw_top/3_3_place.def"
+def = "build/usw_top/6_2_final.def"
+gds = "build/usw_top/6_2_final.gds"
 
 [[mode]]
 name = "func"
@@ -24,6 +25,7 @@ model = ["tb/macros/fakeram_256x64.sv"]
 [[macro]]
 name = "usw_port"
 lef = "build/usw_port/abstract/usw_port.lef"
+gds = "build/usw_port/6_2_final.gds"
 lib = { slow = "build/usw_port/abstract/usw_port_SS.lib", typical = "build/usw_port/abstract/usw_port_TT.lib", fast = "build/usw_port/abstract/usw_port_FF.lib" }
 
 # cfg_phase, a core_clk output timed like the partition boundary

@@ -74,3 +74,28 @@ set place(dont_use) {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4* DFFLQx4* *_ASAP7_75t_R *_
 
 # abstract
 set abstract(top_layer) M6
+
+# corners timed and repaired from the clock tree on
+set corners {SS TT FF}
+
+# clock tree
+set cts(buffers) {BUFx4_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12_ASAP7_75t_SL}
+set cts(root_buffer) BUFx12_ASAP7_75t_SL
+set cts(wire_layer) M5
+set cts(max_skew) 40
+set cts(macro_clock_pins) {fakeram_256x64/clk}
+
+# timing repair, in ps
+set repair(setup_margin) 10
+# hold inside the partition reads a few ps worse in the top's flat timing
+set repair(hold_margin) 6
+set repair(max_utilization) 80
+
+# routing
+set route(signal_layers) M2-M6
+set route(clock_layers) M4-M6
+set route(adjustments) {{M2 0.5} {M3 0.4} {M4 0.3} {M5 0.2} {M6 0.2}}
+set route(fill_cells) {FILLER*_ASAP7_75t_L FILLER*_ASAP7_75t_SL FILLER*_ASAP7_75t_R}
+
+# layout stream, with macros that have no drawn view
+set gds(allow_empty) {fakeram*}

@@ -81,3 +81,34 @@ set place(clock_layers) M4-M7
 set place(report_paths) 200
 # repair keeps to the flavours that synthesis maps to
 set place(dont_use) {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4* DFFLQx4* *_ASAP7_75t_R *_ASAP7_75t_SRAM}
+
+# corners timed and repaired from the clock tree on
+set corners {SS TT FF}
+
+# clock tree
+set cts(buffers) {BUFx4_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12_ASAP7_75t_SL}
+set cts(root_buffer) BUFx12_ASAP7_75t_SL
+set cts(wire_layer) M5
+set cts(max_skew) 40
+set cts(macro_clock_pins) {fakeregfile_128x64/wclk fakeregfile_128x64/rclk}
+# the divider clocked three buffer levels ahead of the leaves; closer to the root
+# its own scan shift path into u_cfg_clock.started misses hold by 257 ps
+set cts(divider_taps) {{u_cfg_clock.u_cfg_div.divided* 3}}
+
+# timing repair, in ps
+set repair(setup_margin) 10
+set repair(hold_margin) 10
+set repair(max_utilization) 80
+# the scan shift paths need more hold delay than the default share of buffers
+# gives, so the platform's delay cells are freed for hold repair
+set repair(hold_cells) {HB1xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_L HB3xp67_ASAP7_75t_L HB4xp67_ASAP7_75t_L}
+set repair(hold_buffer_percent) 40
+
+# routing
+set route(signal_layers) M2-M7
+set route(clock_layers) M4-M7
+set route(adjustments) {{M2 0.5} {M3 0.4} {M4 0.3} {M5 0.2} {M6 0.2} {M7 0.2}}
+set route(fill_cells) {FILLER*_ASAP7_75t_L FILLER*_ASAP7_75t_SL FILLER*_ASAP7_75t_R}
+
+# layout stream, with macros that have no drawn view
+set gds(allow_empty) {fakeram* fakeregfile*}

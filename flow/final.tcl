@@ -1,0 +1,34 @@
+set ::clock_tree_built 1
+source [file join [file dirname [info script]] load.tcl]
+
+set prefix $::env(OUT_PREFIX)
+
+# database and DEF before extraction, which drops the router's patches
+save_stage
+write_verilog $prefix.v
+
+# one SPEF a corner, each timed alone
+set rules $::env(PLATFORM_DIR)/rcx_patterns.rules
+extract_parasitics -ext_model_file $rules
+foreach corner $corners {
+  write_spef ${prefix}_$corner.spef
+}
+extract_parasitics -ext_model_file $rules -for_timing
+report_design_area
+report_clock_skew
+report_clock_latency -digits 1
+report_check_types -max_slew -max_capacitance -max_fanout -violators
+report_corners final
+report_checks -path_delay max -format full_clock_expanded -digits 1
+report_checks -path_delay min -format full_clock_expanded -digits 1
+
+# layout stream with the cells' and macros' own streams
+set streams {}
+foreach flavour {L SL R SRAM} {
+  lappend streams $::env(PLATFORM_DIR)/gds/asap7sc7p5t_28_${flavour}_220121a.gds
+}
+exec $::env(PYTHON_EXE) $::env(GDS_SCRIPT) --def $::env(OUT_DEF) --top $level --out $prefix.gds \
+  --tech $::env(PLATFORM_DIR)/KLayout/asap7.lyt \
+  {*}[concat {*}[lmap lef [concat $::env(TECH_LEF) $::env(SC_LEF) [env_list ADDITIONAL_LEFS]] {list --lef $lef}]] \
+  {*}[concat {*}[lmap stream [concat $streams [env_list MACRO_GDS]] {list --gds $stream}]] \
+  {*}[concat {*}[lmap pattern $gds(allow_empty) {list --allow-empty $pattern}]] >@ stdout 2>@ stderr
