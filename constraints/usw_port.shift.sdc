@@ -46,9 +46,12 @@ set_output_delay {*}$scan_outside -min 0 [get_ports {scan_out[*]}]
 
 # functional ports while shifting
 # they carry no test data, but every port is timed in every mode, so they get
-# the scan ports' budget
-set functional_inputs [delete_from_list [all_inputs] [get_ports {scan_clk scan_en test_mode scan_in[*] core_clk rx_clk tx_clk}]]
+# the scan ports' budget; the receive inputs meet falling-edge flops, as scan_in does
+set receive_inputs [get_ports {rmmi_rx_data[*] rmmi_rx_flag[*]}]
+set functional_inputs [delete_from_list [all_inputs] [get_ports {scan_clk scan_en test_mode scan_in[*] core_clk rx_clk tx_clk rmmi_rx_data[*] rmmi_rx_flag[*]}]]
 set functional_outputs [delete_from_list [all_outputs] [get_ports {scan_out[*]}]]
+set_input_delay {*}$scan_outside -max 2500 $receive_inputs
+set_input_delay {*}$scan_outside -min 0 $receive_inputs
 set_input_delay {*}$scan_outside -max 5000 $functional_inputs
 set_input_delay {*}$scan_outside -min 0 $functional_inputs
 set_output_delay {*}$scan_outside -max 5000 $functional_outputs
