@@ -1,7 +1,7 @@
 Layout runs
 ===========
 
-The table lists every layout run of the partition (``usw_port``) and the top (``usw_top``) that decided something. Every run is at full size and at the slow corner (SS, 5% OCV and the uncertainty that the SDC gives), with ideal clocks unless the notes say otherwise. WNS and TNS are for setup over all path groups. Hold is the worst hold slack before any hold repair. Overflow is the number of routing-tile edges over capacity at the global route trial, with the tracks by which they are over in parentheses. No run has been routed in detail yet, so every DRC count is open. Cell area is standard-cell area, taps included, without macros and partitions.
+The table lists every layout run of the partition (``usw_port``) and the top (``usw_top``) that decided something. Every run is at full size and at the slow corner (SS, 5% OCV and the uncertainty that the SDC gives), with ideal clocks unless the notes say otherwise. WNS and TNS are for setup over all path groups. Hold is the worst hold slack before any hold repair. Overflow is the number of routing-tile edges over capacity at the global route trial, with the tracks by which they are over in parentheses. Only the partition's run port_route was routed in detail, so every other DRC count is open. From the clock tree on, slack is read with propagated clocks, and the table's hold figure is the one after repair where the entry says so. Cell area is standard-cell area, taps included, without macros and partitions.
 
 The commit is the one at HEAD when the run started. The RTL was edited while these runs went on, and the record of each run lists the files that differed from that commit.
 
@@ -141,11 +141,6 @@ The commit is the one at HEAD when the run started. The RTL was edited while the
      - 9614
      - guides back at 0.5, same result as run 2, early sign-off fails constrained in shift mode
 
-Pictures of the placed levels from runs B and 2:
-
-.. image:: usw_port_place.png
-
-.. image:: usw_top_place.png
    * - `top_allocator_place <top_allocator_place.rst>`_
      - 2026-12-24
      - 4299eb9
@@ -158,3 +153,97 @@ Pictures of the placed levels from runs B and 2:
      - not run
      - not measured
      - start fields of the grant from flops; failing endpoints 73 to 0
+   * - `port_route <port_route.rst>`_
+     - 2026-12-24
+     - b37f40e
+     - usw_port
+     - GDS
+     - +68.9 (func, SS, extracted); -390.6 in shift mode at signoff
+     - 0 (func)
+     - +6.0 (FF, after repair and ECO)
+     - 24 (25), all with free tracks
+     - 0
+     - 7960
+     - tree, repair at SS, TT and FF, routed, shift-mode hold ECO
+   * - `top_cts <top_cts.rst>`_ 1
+     - 2026-12-24
+     - b37f40e
+     - usw_top
+     - global route, stopped
+     - -249.4 (at global route, before repair)
+     - not recorded
+     - -101.5 (SS, after repair)
+     - 19313 (32019)
+     - not run
+     - 110341
+     - cfg_clk tree 300 ps after core_clk
+   * - `top_cts <top_cts.rst>`_ 2
+     - 2026-12-24
+     - b37f40e
+     - usw_top
+     - global route, stopped
+     - -223.5 (at global route, before repair)
+     - not recorded
+     - -274.1 (SS, after repair)
+     - 19795 (32651)
+     - not run
+     - 110355
+     - divider on the root net, its own paths into core_clk miss hold by 274 ps
+   * - `top_cts <top_cts.rst>`_ 3
+     - 2026-12-24
+     - b37f40e
+     - usw_top
+     - clock tree repair
+     - +17.2 (SS, propagated clocks)
+     - 0
+     - -88.5 (SS, after repair)
+     - not run
+     - not run
+     - not recorded
+     - divider tap three levels above a leaf, hold buffer limit reached
+   * - `top_cts <top_cts.rst>`_ 4
+     - 2026-12-24
+     - b37f40e
+     - usw_top
+     - clock tree repair
+     - +15.6 (SS, propagated clocks)
+     - 0
+     - -88.0 (SS, after repair)
+     - not run
+     - not run
+     - 109940
+     - HB delay cells for hold, 8,928 hold cells against 14,175
+   * - `top_cts <top_cts.rst>`_ 5
+     - 2026-12-24
+     - b37f40e
+     - usw_top
+     - clock tree repair
+     - -150.8 (SS, propagated clocks)
+     - not recorded
+     - -257.1 (SS, after repair)
+     - not run
+     - not run
+     - 109907
+     - divider tap below the first buffer, its scan shift path misses hold, rejected
+   * - `top_cts <top_cts.rst>`_ 6
+     - 2026-12-24
+     - b37f40e
+     - usw_top
+     - global route
+     - -233.2 (at global route, before repair)
+     - not recorded
+     - -101.4 (SS, at global route, before repair)
+     - 19880 (32304)
+     - not run
+     - 109940 (after the tree)
+     - run 4 routed globally, congestion as in runs 1 and 2
+
+Pictures of the placed levels from runs B and 2:
+
+.. image:: usw_port_place.png
+
+.. image:: usw_top_place.png
+
+Picture of the routed partition from run port_route:
+
+.. image:: usw_port_route.png
