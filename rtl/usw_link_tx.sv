@@ -105,6 +105,7 @@ module usw_link_tx
   logic [SEQ_W-1:0]   outstanding [CLASSES];
   logic [SEQ_W-1:0]   replay_sequence [CLASSES];
   logic [CLASSES-1:0] replaying;
+  logic               replay_owed;
   logic [CLASSES-1:0] replay_live;
   logic [CLASSES-1:0] replay_again;
   logic [CLASSES-1:0] window_open;
@@ -245,6 +246,9 @@ module usw_link_tx
     end
   end
 
+  // an AFC right behind the NAC may acknowledge the frame looked up for the replay
+  assign replay_owed = SEQ_W'(frame_sequence - oldest[frame_class]) < outstanding[frame_class];
+
   assign new_ready = cr_link_up && head_valid && head_fits && !replaying[head_class] && window_open[head_class];
   assign replay_class = replay_live[1];
   assign replay_ready = |replay_live;
@@ -277,7 +281,7 @@ module usw_link_tx
         send_end = can_issue;
       end
       REPLAY_START: begin
-        replay_start = can_issue;
+        replay_start = can_issue && replay_owed;
       end
       REPLAY_DATA: begin
         replay_data = can_issue;
@@ -354,7 +358,9 @@ module usw_link_tx
           end
         end
         REPLAY_START: begin
-          if (replay_start) begin
+          if (!replay_owed) begin
+            mode <= BETWEEN;
+          end else if (replay_start) begin
             mode <= REPLAY_DATA;
             frame_bytes <= lookup_bytes;
             replay_offset <= lookup_line;

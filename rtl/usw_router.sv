@@ -245,7 +245,7 @@ module usw_router
       rt_done <= end_answer;
       rt_stored <= end_commit | end_invalid;
       ev_frame <= end_commit;
-      ev_drop <= end_answer & ~end_commit;
+      ev_drop <= end_invalid;
     end
   end
 

@@ -204,13 +204,15 @@ module tb_router;
         if (cycle - frames[id].end_cycle > 4) fail("late answer");
         if (rt_stored == frames[id].short) fail($sformatf("stored %0d for a frame short %0d", rt_stored, frames[id].short));
         if (frames[id].short && !frames[id].saw_empty) fail("no space while units were free");
-        if (!ev_frame && !ev_drop) fail("no event");
         if (rt_stored && frames[id].dest[3]) begin
           if (!ev_frame) fail("commit event");
           queue_frames[{frames[id].dest[2:0], frames[id].cls}].push_back(id);
-        end else begin
+        end else if (rt_stored) begin
           if (!ev_drop) fail("drop event");
-          if (rt_stored) credits_expected[frames[id].cls] += frames[id].units.size();
+          credits_expected[frames[id].cls] += frames[id].units.size();
+        end else begin
+          // a frame without space is answered with a NAC and sent again, so it counts as no drop
+          if (ev_frame || ev_drop) fail("event for a frame without space");
         end
       end
     end else if (ev_frame || ev_drop) begin
