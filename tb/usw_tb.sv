@@ -8,12 +8,11 @@ module tb;
   import usw_tb_pkg::*;
 
   localparam realtime PHY_PERIOD_NS = 3.430;
-  localparam realtime CFG_PERIOD_NS = 1.702;
 
-  // minimum reset lengths: 16 cycles of the slowest clock concerned, to be revisited when the specification gives them
-  localparam realtime PORT_RESET_NS = 16 * PHY_PERIOD_NS;
-  localparam realtime CORE_RESET_NS = 16 * PHY_PERIOD_NS;
-  localparam realtime AXI_RESET_NS = 16 * CFG_PERIOD_NS;
+  // minimum reset lengths in cycles of the clock each one must cover
+  localparam int PORT_RESET_CYCLES = 16;
+  localparam int CORE_RESET_CYCLES = 64;
+  localparam int AXI_RESET_CYCLES = 4;
 
   // time for a reset to reach the outputs before they are judged
   localparam realtime PORT_SETTLE_NS = 10 * PHY_PERIOD_NS;
@@ -29,6 +28,7 @@ module tb;
   localparam logic [1:0] SLVERR = 2'b10;
 
   localparam int FRAME_CYCLES_GOAL = 36;
+  localparam int AFC_REFRESH_CYCLES = 256;
   localparam int COMMIT_CYCLES_GOAL = 10;
 
   // clocks and resets
@@ -227,9 +227,16 @@ module tb;
       rx_word[n] = pack_word(idle_beat(), idle_beat());
     end
 
-    // the far end changes receive data 150 ps after the rising edge
-    always @(posedge rx_clk[n]) begin
-      if (links[n] != null) rx_word[n] <= #0.150 links[n].transmit_word();
+    // receive data changes with the rising edge, which the falling-edge capture cannot tell from the PHY's
+    // 150 ps launch. Port 0 keeps the launch delay; on every port it would add a time step of its own.
+    if (n == 0) begin : g_launch
+      always @(posedge rx_clk[n]) begin
+        if (links[n] != null) rx_word[n] <= #0.150 links[n].transmit_word();
+      end
+    end else begin : g_edge
+      always @(posedge rx_clk[n]) begin
+        if (links[n] != null) rx_word[n] <= links[n].transmit_word();
+      end
     end
 
     always @(posedge tx_clk[n]) begin
@@ -523,6 +530,19 @@ module tb;
   endfunction
 
   // waiting
+  task automatic wait_receive_edge(int port);
+    case (port)
+      0: @(posedge rx_clk[0]);
+      1: @(posedge rx_clk[1]);
+      2: @(posedge rx_clk[2]);
+      3: @(posedge rx_clk[3]);
+      4: @(posedge rx_clk[4]);
+      5: @(posedge rx_clk[5]);
+      6: @(posedge rx_clk[6]);
+      default: @(posedge rx_clk[7]);
+    endcase
+  endtask
+
   task automatic wait_cycles(int cycles);
     repeat (cycles) @(posedge core_clk);
   endtask
@@ -589,9 +609,17 @@ module tb;
     end
   endtask
 
-  // once the switch is empty every buffer unit is free again
+  function automatic bit credits_back();
+    foreach (links[p])
+      for (int c = 0; c < CLASSES; c++)
+        if (links[p].link_up && links[p].available(c) != BUFFER_UNITS[c]) return 0;
+    return 1;
+  endfunction
+
+  // once the switch is empty every buffer unit is free again, at the latest after an AFC refresh
   task automatic check_credits();
-    #400;
+    realtime start = $realtime;
+    while (!credits_back() && $realtime - start < 400) #10;
     foreach (links[p])
       for (int c = 0; c < CLASSES; c++)
         if (links[p].link_up && links[p].available(c) != BUFFER_UNITS[c])
@@ -626,7 +654,21 @@ module tb;
     links[port].quiet_until = $realtime + (INIT_HOLD_CYCLES - 8) * core_period;
   endfunction
 
-  task automatic port_reset(int port, bit transmit_side, realtime length = PORT_RESET_NS);
+  function automatic realtime port_reset_length(int port, bit transmit_side);
+    return PORT_RESET_CYCLES * (transmit_side ? tx_period[port] : rx_period[port]);
+  endfunction
+
+  function automatic realtime core_reset_length();
+    return CORE_RESET_CYCLES * core_period;
+  endfunction
+
+  function automatic realtime axi_reset_length();
+    return AXI_RESET_CYCLES * core_period;
+  endfunction
+
+  // a length of zero stands for the reset's minimum
+  task automatic port_reset(int port, bit transmit_side, realtime length = 0);
+    if (length == 0) length = port_reset_length(port, transmit_side);
     reset_starts(port);
     if (transmit_side) tx_rst_n[port] = 0;
     else rx_rst_n[port] = 0;
@@ -642,7 +684,8 @@ module tb;
     reset_ends(port);
   endtask
 
-  task automatic core_reset(realtime length = CORE_RESET_NS);
+  task automatic core_reset(realtime length = 0);
+    if (length == 0) length = core_reset_length();
     foreach (links[p]) reset_starts(p);
     core_rst_n = 0;
     model.core_reset();
@@ -654,15 +697,18 @@ module tb;
     copy_master_table();
   endtask
 
-  task automatic axi_reset(realtime length = AXI_RESET_NS);
+  task automatic axi_reset(realtime length = 0);
+    if (length == 0) length = axi_reset_length();
     axi_rst_n = 0;
     #(length);
     axi_rst_n = 1;
     forget_master_table();
   endtask
 
-  // power-up: every reset asserted together from an unknown state
-  task automatic power_up(realtime length = CORE_RESET_NS);
+  // every reset asserted together, each released after its own minimum; a port restarts when the last
+  // reset that reaches it ends
+  task automatic power_up();
+    realtime last = core_reset_length();
     core_rst_n = 0;
     axi_rst_n = 0;
     foreach (links[p]) begin
@@ -670,14 +716,39 @@ module tb;
       tx_rst_n[p] = 0;
       reset_starts(p);
     end
-    #(length);
-    core_rst_n = 1;
-    axi_rst_n = 1;
-    foreach (links[p]) begin
-      rx_rst_n[p] = 1;
-      tx_rst_n[p] = 1;
-      reset_ends(p);
+    fork
+      begin
+        #(axi_reset_length());
+        axi_rst_n = 1;
+      end
+      begin
+        #(core_reset_length());
+        core_rst_n = 1;
+      end
+    join_none
+    for (int p = 0; p < PORTS; p++) begin
+      automatic int port = p;
+      fork
+        begin
+          #(port_reset_length(port, 0));
+          rx_rst_n[port] = 1;
+        end
+        begin
+          #(port_reset_length(port, 1));
+          tx_rst_n[port] = 1;
+        end
+        begin
+          realtime restart = core_reset_length();
+          if (port_reset_length(port, 0) > restart) restart = port_reset_length(port, 0);
+          if (port_reset_length(port, 1) > restart) restart = port_reset_length(port, 1);
+          #(restart);
+          reset_ends(port);
+        end
+      join_none
+      if (port_reset_length(port, 0) > last) last = port_reset_length(port, 0);
+      if (port_reset_length(port, 1) > last) last = port_reset_length(port, 1);
     end
+    #(last);
     forget_master_table();
     copy_master_table();
     model.clear_counters();
@@ -709,7 +780,7 @@ module tb;
                                                                                         feed_length_max)));
         k++;
       end else begin
-        #(PHY_PERIOD_NS);
+        wait_receive_edge(source);
       end
     end
   endtask
@@ -753,16 +824,23 @@ module tb;
              model.dropped_frames, model.lost_frames);
   endfunction
 
+  bit run_complete = 0;
+
   task automatic finish_run();
     string report;
     int missing = model.finish(report);
     if (missing > 0) report_error($sformatf("%0d frames never arrived:\n%s", missing, report));
     print_summary();
-    $display("%s: %0d errors at %0.1f ns", test_name, error_count, $realtime);
-    if (error_count == 0) $display("BENCH PASS");
-    else $display("BENCH FAIL");
+    run_complete = 1;
     $finish;
   endtask
+
+  // the verdict comes last, after the simulator's own line about $finish
+  final begin
+    $display("%s: %0d errors at %0.1f ns", test_name, error_count, $realtime);
+    if (run_complete && error_count == 0) $display("BENCH PASS");
+    else $display("BENCH FAIL");
+  end
 
   // common end of a run: everything delivered, credits back, counters as the model
   task automatic end_of_run();
@@ -780,14 +858,32 @@ module tb;
     realtime window_start;
     realtime window;
     longint unsigned bytes_start [PORTS];
+    longint unsigned line_start [PORTS];
+    longint unsigned data_start [PORTS];
+    longint unsigned framing_start [PORTS];
+    longint unsigned control_start [PORTS];
+    longint unsigned sent_start [PORTS];
+    longint unsigned sent_data_start [PORTS];
+    real share_min = 100.0;
+    real share_sum = 0.0;
+    real refresh_beats;
+    real floor_pct;
     start_up();
     feed_length_min = 288;
     feed_length_max = 288;
     feed_tc1_percent = 25;
     start_feeding();
-    #600;
+    #400;
     window_start = $realtime;
-    foreach (bytes_start[p]) bytes_start[p] = links[p].bytes_received;
+    foreach (bytes_start[p]) begin
+      bytes_start[p] = links[p].bytes_received;
+      line_start[p] = links[p].line_beats;
+      data_start[p] = links[p].data_beats;
+      framing_start[p] = links[p].framing_beats;
+      control_start[p] = links[p].control_beats;
+      sent_start[p] = links[p].sent_beats;
+      sent_data_start[p] = links[p].sent_data_beats;
+    end
     for (int o = 0; o < PORTS; o++) begin
       select_probe(o, 0, o);
       #350;
@@ -799,13 +895,36 @@ module tb;
     stop_feeding();
     for (int p = 0; p < PORTS; p++) begin
       real gbps = (links[p].bytes_received - bytes_start[p]) * 8.0 / window;
-      real line = 128.0 / tx_period[p];
-      $display("output %0d: %0.2f Gbps of frame bytes, %0.1f%% of the line", p, gbps, 100.0 * gbps / line);
+      real beats = links[p].line_beats - line_start[p];
+      real share = 100.0 * (links[p].data_beats - data_start[p]) / beats;
+      real framing = 100.0 * (links[p].framing_beats - framing_start[p]) / beats;
+      real control = 100.0 * (links[p].control_beats - control_start[p]) / beats;
+      real input_share = 100.0 * (links[p].sent_data_beats - sent_data_start[p]) /
+                         (links[p].sent_beats - sent_start[p]);
+      $display("port %0d: in %0.1f%% data, out %0.2f Gbps: %0.1f%% data %0.1f%% SOF/EOF %0.1f%% control %0.1f%% idle",
+               p, input_share, gbps, share, framing, control, 100.0 - share - framing - control);
+      if (share < share_min) share_min = share;
+      share_sum += share;
     end
+
+    // a busy line carries each 288-byte frame as 38 beats, with at most two AFC beside it (the commit of the
+    // frame coming back and the credit it returns) and an AFC refresh of each class every AFC_REFRESH cycles
+    refresh_beats = 2.0 * AFC_REFRESH_CYCLES * core_period / PHY_PERIOD_NS;
+    floor_pct = 100.0 * 36.0 / (38.0 + 2.0 + 2.0 * 40.0 / refresh_beats);
+    $display("lowest output %0.1f%% of its line in frame data", share_min);
+    $display("FIGURE line_share_pct %0.1f", share_sum / PORTS);
     $display("FIGURE frame_cycles %0d", FRAME_CYCLES_GOAL + stall_max);
     if (stall_max > 0) report_error($sformatf("frame time %0d cycles, over %0d", FRAME_CYCLES_GOAL + stall_max,
                                               FRAME_CYCLES_GOAL));
-    end_of_run();
+
+    // the line share is judged last, because the first error ends the run
+    drain_all();
+    check_credits();
+    check_counters();
+    if (share_sum / PORTS < floor_pct)
+      report_error($sformatf("the outputs carry %0.1f%% of their line in frame data, under the %0.1f%% of a busy line",
+                             share_sum / PORTS, floor_pct));
+    finish_run();
   endtask
 
   // one frame at a time, each through its own queue
@@ -980,7 +1099,7 @@ module tb;
     feed_tc1_percent = 40;
     feed_depth = 2;
     start_feeding();
-    #300;
+    #150;
 
     // errors on frames into the switch, one kind per port
     for (int k = 0; k < 4; k++) begin
@@ -1037,10 +1156,14 @@ module tb;
   // short frames from several inputs keep one output busy while bigger frames wait
   bit hammering = 0;
 
+  // each input keeps at most 16 units inside the switch, so that the backlog left behind drains in a few
+  // hundred ns while the output still sees a short head from every input in each cycle
   task automatic hammer(int source, int output_port, int traffic_class);
     while (hammering) begin
-      if (links[source].queue[traffic_class].size() < 4) void'(send(source, traffic_class, output_port, 32));
-      else #(PHY_PERIOD_NS);
+      if (links[source].queue[traffic_class].size() < 4 &&
+          BUFFER_UNITS[traffic_class] - links[source].available(traffic_class) < 16)
+        void'(send(source, traffic_class, output_port, 32));
+      else wait_receive_edge(source);
     end
   endtask
 
@@ -1110,7 +1233,7 @@ module tb;
     // R4: 9-unit heads of input 0 against 1-unit frames from inputs 1 to 4, all to output 5
     select_probe(0, 0, 5);
     start_hammer(1, 4, 5, 0);
-    #300;
+    #200;
     frames.delete();
     for (int k = 0; k < 4; k++) frames.push_back(send(0, 0, 5, 288));
     for (int k = 0; k < 8; k++) frames.push_back(send(0, 0, 2, traffic.range(1, 64)));
@@ -1124,7 +1247,7 @@ module tb;
     // S3: 1-unit TC0 frames hammer output 6 while a 288-byte TC1 frame waits
     select_probe(0, 1, 6);
     start_hammer(1, 4, 6, 0);
-    #300;
+    #200;
     frames = '{send(0, 1, 6, 288)};
     wait_delivered(frames, 2000, "S3 TC1 frame");
     hammering = 0;
@@ -1145,7 +1268,7 @@ module tb;
     nacs_before = links[1].nacs_seen;
     afcs_before = links[1].afcs_seen;
     if (!links[1].send_old_duplicate(1)) report_error("S1: no acknowledged frame to repeat");
-    #300;
+    #200;
     if (links[1].nacs_seen != nacs_before) report_error("S1: the duplicate was answered with a NAC");
     if (links[1].afcs_seen == afcs_before) report_error("S1: the duplicate was not acknowledged again");
     links[4].drain_hold[1] = 0;
@@ -1179,32 +1302,28 @@ module tb;
     feed_length_min = 1;
     feed_length_max = 288;
     start_feeding();
-    #300;
+    #150;
     links[3].restart();
-    #200;
+    #100;
     links[5].restart();
     wait_links_up();
-    #300;
+    #150;
     stop_feeding();
     end_of_run();
   endtask
 
   // every reset takes the links of the ports it reaches down
-  task automatic port_reset_pair(int port, realtime length = PORT_RESET_NS);
+  task automatic port_reset_pair(int port);
     fork
-      port_reset(port, 0, length);
-      begin
-        tx_rst_n[port] = 0;
-        #(length);
-        tx_rst_n[port] = 1;
-      end
+      port_reset(port, 0);
+      port_reset(port, 1);
     join
   endtask
 
-  task automatic all_resets(realtime length = CORE_RESET_NS);
+  task automatic all_resets();
     foreach (links[p]) links[p].send_enable = 0;
     model.core_reset();
-    power_up(length);
+    power_up();
     wait_links_up();
     wait_ready();
     configure_routes();
@@ -1232,7 +1351,7 @@ module tb;
     feed_length_max = 288;
     feed_tc1_percent = 30;
     start_feeding();
-    #300;
+    #150;
 
     // receive side of each port, then transmit side, one at a time
     for (int side = 0; side < 2; side++) begin
@@ -1242,11 +1361,11 @@ module tb;
         fork
           port_reset(port, transmit_side);
         join_none
-        #(PORT_RESET_NS + 30);
+        #(port_reset_length(port, transmit_side) + traffic.range(20000, 40000) * 1.0e-3);
       end
       wait_links_up();
       wait_ready();
-      #200;
+      #100;
     end
 
     // R5: axi_rst_n alone in the middle of a write, then a read in the first cycle after it
@@ -1260,9 +1379,13 @@ module tb;
         expect_read(ADDRESS_ID, ID_VALUE);
       end
     join
+
+    // a long one too, so that the ready outputs are seen low while the register block is held
+    axi_reset(8 * axi_reset_length());
+    expect_read(ADDRESS_ID, ID_VALUE);
     for (int d = 0; d < 2 * PORTS; d++) expect_read(device_address(d), 0, OKAY, 32'hffff_fff8);
     expect_read(device_address(64), 0, OKAY, 32'hffff_fff8);
-    #300;
+    #100;
     rewrite_routes();
 
     // S5 and R5: core_rst_n alone while the registers are polled, the routes kept over it
@@ -1277,11 +1400,11 @@ module tb;
     join
     check_after_core_reset();
     wait_links_up();
-    #300;
+    #100;
 
     // core-side registers answer SLVERR for the whole of a core reset
     fork
-      core_reset(4 * CORE_RESET_NS);
+      core_reset(4 * core_reset_length());
       begin
         #(PORT_SETTLE_NS);
         expect_read(ADDRESS_PROBE_STALL, 0, SLVERR);
@@ -1292,14 +1415,40 @@ module tb;
     join
     check_after_core_reset();
     wait_links_up();
-    #300;
+    #100;
 
     // both sides of one port together, and every reset together
     port_reset_pair(4);
     wait_links_up();
-    #300;
+    #(traffic.range(100000, 300000) * 1.0e-3);
     all_resets();
-    #500;
+
+    // random resets at random times into random traffic, so that they meet the logic in states no directed case
+    // sets up
+    for (int round = 0; round < 3; round++) begin
+      int port = traffic.range(0, PORTS - 1);
+      int choice = traffic.range(0, 3);
+      #(traffic.range(50000, 250000) * 1.0e-3);
+      case (choice)
+        0: port_reset(port, traffic.chance(50));
+        1: port_reset_pair(port);
+        2: begin
+          core_reset();
+          check_after_core_reset();
+        end
+        default: begin
+          fork
+            port_reset(port, 0);
+            begin
+              #(traffic.range(0, 3430) * 1.0e-3);
+              port_reset((port + 1) % PORTS, 1);
+            end
+          join
+        end
+      endcase
+      wait_links_up();
+    end
+    #100;
     stop_feeding();
     end_of_run();
   endtask
@@ -1315,7 +1464,7 @@ module tb;
     feed_tc1_percent = 30;
     feed_depth = 4;
     start_feeding();
-    #300;
+    #150;
 
     // R6: port resets at sixteen successive cycles and phases of each FIFO's traffic
     for (int round = 0; round < 4; round++) begin
@@ -1330,7 +1479,7 @@ module tb;
           end
         join_none
       end
-      #(17 * PHY_PERIOD_NS + PORT_RESET_NS);
+      #(17 * PHY_PERIOD_NS + port_reset_length(0, 0) * 1.001);
       wait_links_up();
       #150;
     end
@@ -1361,7 +1510,7 @@ module tb;
       copy_master_table();
       wait_links_up();
       for (int p = 0; p < PORTS; p++) void'(send_device(p, traffic.chance(50), device, traffic.range(1, 64)));
-      #200;
+      #100;
     end
 
     // axi_rst_n started at each core cycle of a table write; the write may be lost, the bus must not hang
@@ -1383,7 +1532,7 @@ module tb;
     read_register(ADDRESS_STATUS, value);
     if (value[0] !== 1'b1) report_error("READY fell after an AXI reset alone");
     rewrite_routes();
-    #300;
+    #100;
     stop_feeding();
     end_of_run();
   endtask
@@ -1405,7 +1554,6 @@ module tb;
 
     // stale-init-up: stale INIT beats at port 2 while the switch is quiet after a reset, then INIT with UP set
     links[2].stale_mode = 2;
-    links[2].ghost_enable = 1;
     fork
       port_reset(2, 0);
     join_none
@@ -1432,7 +1580,128 @@ module tb;
     wait_ready();
     #200;
     stop_feeding();
+    drain_all();
+
+    // stale-init-up again, through a core reset
+    links[2].stale_mode = 2;
+    core_reset();
+    check_after_core_reset();
+    #300;
+    links[2].stale_mode = 0;
+    wait_links_up();
+
+    // hold-stale-frame: port 4 sends frames and AFC while the switch holds the link after a receive reset
+    links[4].stale_mode = 4;
+    port_reset(4, 0);
+    wait_links_up();
+    links[4].stale_mode = 0;
+    if (links[4].restarts == 0) report_error("hold-stale-frame: port 4 did not restart");
+    test_silent_up(5);
+    test_duplicate_and_overrun(0, 7);
+    test_empty_replay(1, 6);
     end_of_run();
+  endtask
+
+  // silent-up: every INIT of the switch lost; it must come up on ours and answer each INIT with SEEN set
+  task automatic test_silent_up(int port);
+    realtime start;
+    int answers;
+    int inits;
+    links[port].stale_mode = 3;
+    links[port].stale_count = 0;
+    links[port].restart();
+    start = $realtime;
+    while (!links[port].link_up && $realtime - start < 2000) #10;
+    if (!links[port].link_up) report_error($sformatf("silent-up: port %0d did not come up", port));
+
+    // answers to the INIT beats still on their way when the first answer came are not counted
+    #250;
+    answers = links[port].up_answers;
+    for (int k = 0; k < 3; k++) begin
+      links[port].control.push_back(control_beat(SYM_INIT, 8'h01, 0));
+      #60;
+    end
+    #250;
+    if (links[port].up_answers != answers + 3)
+      report_error($sformatf("silent-up: %0d answers to 3 INIT with SEEN set", links[port].up_answers - answers));
+    inits = links[port].inits_seen;
+    links[port].control.push_back(control_beat(SYM_INIT, 8'h03, 0));
+    #120;
+    if (links[port].inits_seen != inits) report_error("silent-up: the switch answered an INIT with UP set");
+    links[port].stale_mode = 0;
+    wait_links_up();
+  endtask
+
+  // duplicate-deliver with the TC0 buffer free and full, then an in-order frame with no unit free
+  task automatic test_duplicate_and_overrun(int source, int output_port);
+    usw_tb_frame frames [$];
+    usw_tb_frame frame;
+    int nacs_before;
+    int afcs_before;
+    realtime start;
+    for (int full = 0; full < 2; full++) begin
+      if (full) begin
+        links[output_port].drain_hold[0] = 1;
+        for (int k = 0; k < 20; k++) frames.push_back(send(source, 0, output_port, 256));
+        start = $realtime;
+        while ((links[source].available(0) != 0 || links[source].unacked[0].size() > 0) && $realtime - start < 3000)
+          #10;
+        if (links[source].available(0) != 0)
+          report_error($sformatf("no-free-unit: input %0d keeps %0d TC0 units", source, links[source].available(0)));
+      end else begin
+        frames.push_back(send(source, 0, output_port, 64));
+        wait_delivered(frames, 1000, "duplicate-deliver first copy");
+        start = $realtime;
+        while (links[source].unacked[0].size() > 0 && $realtime - start < 1000) #10;
+      end
+      frame = links[source].last_acknowledged_frame[0];
+      nacs_before = links[source].nacs_seen;
+      afcs_before = links[source].afcs_seen;
+      if (!links[source].send_old_duplicate(0)) report_error("duplicate-deliver: no acknowledged frame to repeat");
+      #150;
+      if (links[source].nacs_seen != nacs_before) report_error("duplicate-deliver: the copy was answered with a NAC");
+      if (links[source].afcs_seen == afcs_before) report_error("duplicate-deliver: the copy was not acknowledged");
+      else if (frame != null && links[source].last_afc_acknowledged[0] != frame.sequence_number)
+        report_error($sformatf("duplicate-deliver: the copy of %0d was answered with AFC %0d", frame.sequence_number,
+                               links[source].last_afc_acknowledged[0]));
+    end
+
+    // no-free-unit: the next frame goes out against no credit
+    nacs_before = links[source].nacs_seen;
+    links[source].overrun_next[0] = 1;
+    #300;
+    if (links[source].nacs_seen != nacs_before + 1)
+      report_error($sformatf("no-free-unit: %0d NAC for a frame with no unit free, 1 expected",
+                             links[source].nacs_seen - nacs_before));
+    links[source].overrun_next[0] = 0;
+    links[output_port].drain_hold[0] = 0;
+    start = $realtime;
+    while (links[source].available(0) < 9 && $realtime - start < 2000) #10;
+    links[source].start_replay(0);
+    wait_delivered(frames, 4000, "no-free-unit frames");
+  endtask
+
+  // empty-replay: a NAC and then an AFC that acknowledges all, so nothing is left to replay
+  task automatic test_empty_replay(int source, int output_port);
+    usw_tb_frame frames [$];
+    realtime start;
+    int replays;
+    int duplicates;
+    links[output_port].suppress_afc_until[0] = $realtime + 100000;
+    for (int k = 0; k < 4; k++) frames.push_back(send(source, 0, output_port, traffic.range(1, 64)));
+    wait_delivered(frames, 1000, "empty-replay frames");
+    replays = links[output_port].replays_seen;
+    duplicates = links[output_port].duplicates_seen;
+    links[output_port].suppress_afc_until[0] = 0;
+    links[output_port].nac_then_acknowledge(0);
+    #100;
+    frames.delete();
+    for (int k = 0; k < 4; k++) frames.push_back(send(source, 0, output_port, traffic.range(1, 64)));
+    wait_delivered(frames, 1000, "empty-replay new frames");
+    if (links[output_port].replays_seen != replays || links[output_port].duplicates_seen != duplicates)
+      report_error($sformatf("empty-replay: port %0d replayed %0d frames after a NAC with nothing unacknowledged",
+                             output_port, links[output_port].replays_seen - replays +
+                             links[output_port].duplicates_seen - duplicates));
   endtask
 
   // run selection and watchdog
@@ -1465,7 +1734,6 @@ module tb;
         #(limit);
         report_error($sformatf("watchdog: %s still running after %0.0f ns", test_name, limit));
         print_summary();
-        $display("BENCH FAIL");
         $finish;
       end
     join_none

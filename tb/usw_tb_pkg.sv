@@ -219,12 +219,21 @@ package usw_tb_pkg;
     int reject_next [CLASSES];
     realtime suppress_afc_until [CLASSES];
     int refresh_suppress [CLASSES];
+    bit [4:0] last_afc_acknowledged [CLASSES];
+    int overrun_next [CLASSES];
+    int up_answers;
 
     // statistics
     int frames_sent;
     int frames_replayed;
     int frames_received;
     longint unsigned bytes_received;
+    longint unsigned line_beats;
+    longint unsigned data_beats;
+    longint unsigned framing_beats;
+    longint unsigned control_beats;
+    longint unsigned sent_beats;
+    longint unsigned sent_data_beats;
     int nacs_seen;
     int nacs_sent;
     int afcs_seen;
@@ -269,6 +278,12 @@ package usw_tb_pkg;
       frames_replayed = 0;
       frames_received = 0;
       bytes_received = 0;
+      line_beats = 0;
+      data_beats = 0;
+      framing_beats = 0;
+      control_beats = 0;
+      sent_beats = 0;
+      sent_data_beats = 0;
       nacs_seen = 0;
       nacs_sent = 0;
       afcs_seen = 0;
@@ -286,7 +301,9 @@ package usw_tb_pkg;
         ignore_afc[c] = 0;
         suppress_afc_until[c] = 0;
         refresh_suppress[c] = 0;
+        overrun_next[c] = 0;
       end
+      up_answers = 0;
       clear_link();
     endfunction
 
@@ -363,6 +380,14 @@ package usw_tb_pkg;
       return 1;
     endfunction
 
+    // a NAC and, in the next beat, an AFC acknowledging every frame received; the NAC may count as a replay start
+    function void nac_then_acknowledge(int c);
+      control.push_back(control_beat(SYM_NAC, c, expected_sequence[c]));
+      control.push_back(control_beat(SYM_AFC, c, last_accepted[c], 8'((initial_units[c] + freed_units[c]) % 256)));
+      acknowledged_sent[c] = last_accepted[c];
+      model.add_count(port, COUNT_REPLAY, 0, 1);
+    endfunction
+
     function bit idle();
       for (int c = 0; c < CLASSES; c++)
         if (queue[c].size() > 0 || unacked[c].size() > 0) return 0;
@@ -388,6 +413,8 @@ package usw_tb_pkg;
     function logic [143:0] transmit_word();
       beat_t first = next_beat();
       beat_t second = next_beat();
+      sent_beats += 2;
+      sent_data_beats += (first.flag == 8'h00) + (second.flag == 8'h00);
       if (trace) $display("%0.3f ns %s -> %h/%h %h/%h", $realtime, name(), first.flag, first.data, second.flag,
                           second.data);
       service();
@@ -473,9 +500,10 @@ package usw_tb_pkg;
         end
       for (int c = CLASSES - 1; c >= 0; c--)
         if (queue[c].size() > 0 && unacked[c].size() < WINDOW && !pending_error[c] &&
-            available(c) >= queue[c][0].units()) begin
+            (available(c) >= queue[c][0].units() || overrun_next[c] > 0)) begin
           usw_tb_frame frame = queue[c].pop_front();
           inject_t inject = frame.inject;
+          if (available(c) < frame.units()) overrun_next[c]--;
           frame.sequence_number = next_sequence[c];
           next_sequence[c]++;
           charged[c] += 8'(frame.units());
@@ -562,8 +590,26 @@ package usw_tb_pkg;
         if (stale_count % 8 == 4) return control_beat(SYM_NAC, stale_count % 2, 5'(stale_count));
         return control_beat(SYM_AFC, stale_count % 2, 5'(stale_count), 8'd64);
       end
-      if (stale_mode == 2 && state == STATE_UP && awaiting_restart && !in_reset && $realtime < quiet_until - 100)
+      if (stale_mode == 2 && state == STATE_UP && awaiting_restart && (in_reset || $realtime < quiet_until - 100))
         return control_beat(SYM_INIT, 8'h01, 0);
+
+      // silent start: INIT with SEEN clear, then with SEEN set, then only the latter now and then
+      if (stale_mode == 3 && state != STATE_UP) begin
+        if (stale_count == 1) return control_beat(SYM_INIT, 8'h00, 0);
+        if (stale_count == 2 || stale_count % 16 == 0) return control_beat(SYM_INIT, 8'h01, 0);
+        return idle_beat();
+      end
+
+      // a good TC0 frame with sequence number 0 and an AFC while the switch holds the link after a reset
+      if (stale_mode == 4 && awaiting_restart && !in_reset) begin
+        usw_tb_frame frame = new(port, 0, -1);
+        frame.data = new[random.range(1, 40)];
+        foreach (frame.data[i]) frame.data[i] = 8'(random.next());
+        frame.data[0][6:0] = 7'(random.range(0, 15));
+        build_frame(frame, 0, INJECT_NONE);
+        beats.push_back(control_beat(SYM_AFC, 0, 0, 8'd64));
+        return beats.pop_front();
+      end
       if (stale_mode == 2 && state == STATE_NONE) return control_beat(SYM_INIT, 8'h03, 0);
       return none;
     endfunction
@@ -600,8 +646,18 @@ package usw_tb_pkg;
       end
       if (trace) $display("%0.3f ns %s <- %h/%h %h/%h", $realtime, name(), first.flag, first.data, second.flag,
                           second.data);
+      count_beat(first);
+      count_beat(second);
       receive_beat(first);
       receive_beat(second);
+    endfunction
+
+    // line use by kind of beat
+    function void count_beat(beat_t beat);
+      line_beats++;
+      if (beat.flag == 8'h00) data_beats++;
+      else if (beat.data[7:0] inside {SYM_SOF, SYM_EOF}) framing_beats++;
+      else if (beat.data[7:0] != SYM_IDLE) control_beats++;
     endfunction
 
     function bit [15:0] control_crc(beat_t beat);
@@ -698,6 +754,21 @@ package usw_tb_pkg;
 
     function void receive_init(bit seen, bit up);
       inits_seen++;
+
+      // silent start: every INIT of the switch is dropped but its answer to ours
+      if (stale_mode == 3) begin
+        if (seen && up) begin
+          up_answers++;
+          if (state != STATE_UP) come_up();
+        end else if (state == STATE_UP) begin
+          report_error($sformatf("%s: INIT %0d%0d from the switch after a silent start", name(), seen, up));
+        end
+        if (!up && !seen && own_restart) begin
+          own_restart = 0;
+          model.output_uncertain(port);
+        end
+        return;
+      end
       if (seen && awaiting_restart && !in_reset && stale_mode == 2)
         report_error($sformatf("%s: the switch took a stale INIT during its quiet time", name()));
       if (seen && stale_mode == 2 && state == STATE_NONE)
@@ -744,6 +815,7 @@ package usw_tb_pkg;
         afc_pending[0] = 1;
         afc_pending[1] = 1;
       end
+      last_afc_acknowledged[c] = acknowledged;
       if (ignore_afc[c] > 0) begin
         ignore_afc[c]--;
         return;
