@@ -1704,6 +1704,8 @@ module tb;
                              links[output_port].duplicates_seen - duplicates));
   endtask
 
+  `include "tb/usw_tb_cases.svh"
+
   // run selection and watchdog
   initial begin
     realtime limit;
@@ -1748,6 +1750,8 @@ module tb;
       "resets": test_resets();
       "resets_sweep": test_resets_sweep();
       "protocol": test_protocol();
+      "replays": test_replays();
+      "full_buffers": test_full_buffers();
       default: begin
         report_error($sformatf("unknown run %s", test_name));
         finish_run();
