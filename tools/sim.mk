@@ -2,9 +2,10 @@
 
 BENCH_DIR ?= build/bench
 BENCH_SEED ?= 1
-BENCH_RUNS := workload latency lengths registers errors review resets resets_sweep protocol
+BENCH_RUNS := workload latency lengths registers errors review resets resets_sweep protocol replays full_buffers
 BENCH_RTL := rtl/usw_pkg.sv $(filter-out rtl/usw_pkg.sv,$(sort $(wildcard rtl/*.sv))) $(sort $(wildcard tb/macros/*.sv))
 BENCH_SOURCES := model/usw_ref.sv tb/usw_tb_pkg.sv tb/usw_tb.sv
+BENCH_INCLUDES := tb/usw_tb_cases.svh
 
 # sign-off brings its own models of kit cells, so these stay out of the bench's file list
 BENCH_CELLS := tb/usw_tb_cells.sv
@@ -13,7 +14,7 @@ BENCH_FLAGS := --binary --timing -j 4 --top-module tb -Wno-fatal -Wno-lint -Wno-
 
 .PHONY: bench bench-poppy bench-lint
 
-$(BENCH_DIR)/obj/Vtb: $(BENCH_RTL) $(BENCH_CELLS) $(BENCH_SOURCES)
+$(BENCH_DIR)/obj/Vtb: $(BENCH_RTL) $(BENCH_CELLS) $(BENCH_SOURCES) $(BENCH_INCLUDES)
 	mkdir -p $(BENCH_DIR)
 	verilator $(BENCH_FLAGS) --Mdir $(BENCH_DIR)/obj $(BENCH_RTL) $(BENCH_CELLS) $(BENCH_SOURCES) > $(BENCH_DIR)/build.log 2>&1 \
 		|| (tail -40 $(BENCH_DIR)/build.log; exit 1)
