@@ -1,0 +1,85 @@
+Testbench, coverage and mutants
+===============================
+
+The top-level testbench runs eleven runs in Verilator as sign-off builds it.
+This record covers the runs of 2026-12-24 from commit 19a5c1d onwards.
+
+Bench speed
+-----------
+
+Every narrow per-entry register (the DeviceID table, the descriptor store,
+the next-unit tables and the replay frame table) had a clock gate of its
+own, about 4,800 gated clocks in all, and Verilator spent most of its time
+evaluating their triggers (64% of samples in its active-region functions).
+One gate now serves eight entries, each with its own enable. The registers
+run went from 22.2 s to 3.0 s with the same result. The bench then drove
+receive data at the clock edge on ports 1 to 7 and waited less, which took
+17.8% off the instructions of the nine runs.
+
+.. list-table::
+   :header-rows: 1
+
+   * - bench
+     - nine runs, sign-off
+     - eleven runs, wall clock
+   * - before (a10bff0)
+     - about 150 s
+     - not built
+   * - after 2f8398b
+     - about 30 s (CPU)
+     - not built
+   * - after db768f8
+     - see the last sign-off run
+     - 44.7 s under a load of 9
+
+Results
+-------
+
+All runs but workload pass. The workload run prints ``FIGURE frame_cycles
+36`` and ``FIGURE line_share_pct 79.0`` and fails its floor: a busy line
+carries 88.6% frame data under the link layer's AFC rules, and the switch's
+outputs carry 79.0% while the inputs offer 84 to 91%. The transmitter
+starts only whole frames, and 48 beats of staging cannot take the next
+288-byte frame while the current one drains, so the line idles and the gaps
+fill with AFCs. A trial with 60 beats of staging reached 87.9%. The fix, a
+start on the first staged beat with AFCs held to two a frame, is not made,
+and the miss stands in ``signoff/pending``. Because every run must pass for
+them, coverage, mutants, gate-level simulation, power and IR drop do not run
+at either level while it fails.
+
+Before the floor was added (bench of 8874bf7), coverage passed at the top
+(3 of 3 items) and mutants caught 20 of 30 over all modules (85% needed) and
+passed in control logic. The replays and full_buffers runs were written for
+the survivors and measured on a copy of the repository with that bench:
+
+.. code-block:: text
+
+   PASS  mutants      2 of 2 items passed
+
+=====================================================  ===========================================
+survivor                                               result
+=====================================================  ===========================================
+router frame_mask bit 43, port 0                       caught by full_buffers (discard into a full buffer)
+link_tx mode bit 2 in REPLAY_START, port 2             caught by replays
+replay RAM write enable lost, port 1                   caught by replays
+replay table class select, port 1                      caught by replays
+receive FIFO full flag, port 6                         caught by full_buffers (test-mode phase)
+clock mux test clock stuck, port 5                     caught by full_buffers (test-mode phase)
+replay table entry select, port 0 (control)            caught by replays
+descriptor bytes select, port 3 (control)              caught by replays
+reload_advance stuck at 1                              survives: only a table write at reload count
+                                                       128 to 255 shows it, and writes get SLVERR then
+clock gate clock inverted, port 2 queue head           survives: a half-cycle shift, for timing analysis
+st_count constant bit 22, port 1                       survives: shows only for counter index 5 to 7,
+                                                       which answer SLVERR
+stretch_tail reset constant                            survives: the reset window stays over two cfg_clk
+                                                       edges, which is all the specification asks
+hold_count HOLD match (control)                        survives: HOLD is entered only with the count cleared
+rt_stored reset value (control)                        survives: read only with rt_done, loaded with it
+group_first reset value (control)                      survives: read only with group_any, loaded with it
+lookup_valid BETWEEN match, port 6 (control)           survives: needs a class-1 NAC while a class-0
+                                                       replay waits for the line; seed 1 does not reach it
+=====================================================  ===========================================
+
+The survivors' equivalence is a reading of the RTL, not a proof: sign-off
+did not try them, since the design is too large for its analysis.
