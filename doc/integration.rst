@@ -40,3 +40,12 @@ Clocks
 is at most 650 ps from the top port, and skew across both levels at most
 120 ps. ``scan_clk`` and ``test_mode`` are test pins; ``test_mode`` must be
 low in functional operation.
+
+Design status
+-------------
+
+The RTL is frozen at commit 49e892a. A later RTL change must carry its
+reason in the commit message: a report, a review finding or a failing test.
+The known open item that calls for one is the output line share: the
+transmitter starts only whole frames, so a stream of 288-byte frames keeps
+the output line 79.0% busy with frame data against 88.6% on a busy line.
