@@ -17,6 +17,8 @@ EQUIV_WALL_SECONDS = 1800
 LAYOUT_THREADS ?= 4
 LAYOUT_COMMAND = laypnr -exit -no_init -no_splash -threads $(LAYOUT_THREADS)
 LAYOUT_TOOL_FILES = tools/tools.mk
+# router settings of its own, sourced by the top's global route
+top_ROUTE_HOOKS = tools/route_hooks.tcl
 
 # versions, for tools/README.rst
 tool-versions:
