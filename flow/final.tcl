@@ -8,12 +8,16 @@ save_stage
 write_verilog $prefix.v
 
 # one SPEF a corner, each timed alone
+set extraction_options {}
+if {[info exists ::env(ROUTE_HOOKS)] && [file exists $::env(ROUTE_HOOKS)]} {
+  source $::env(ROUTE_HOOKS)
+}
 set rules $::env(PLATFORM_DIR)/rcx_patterns.rules
-extract_parasitics -ext_model_file $rules
+extract_parasitics -ext_model_file $rules {*}$extraction_options
 foreach corner $corners {
   write_spef ${prefix}_$corner.spef
 }
-extract_parasitics -ext_model_file $rules -for_timing
+extract_parasitics -ext_model_file $rules -for_timing {*}$extraction_options
 report_design_area
 report_clock_skew
 report_clock_latency -digits 1
@@ -22,13 +26,14 @@ report_corners final
 report_checks -path_delay max -format full_clock_expanded -digits 1
 report_checks -path_delay min -format full_clock_expanded -digits 1
 
-# layout stream with the cells' and macros' own streams
+# layout stream with the cells' and macros' own streams; the LEF paths go in
+# whole, since the stream reader takes relative ones from the DEF's folder
 set streams {}
 foreach flavour {L SL R SRAM} {
   lappend streams $::env(PLATFORM_DIR)/gds/asap7sc7p5t_28_${flavour}_220121a.gds
 }
 exec $::env(PYTHON_EXE) $::env(GDS_SCRIPT) --def $::env(OUT_DEF) --top $level --out $prefix.gds \
   --tech $::env(PLATFORM_DIR)/KLayout/asap7.lyt \
-  {*}[concat {*}[lmap lef [concat $::env(TECH_LEF) $::env(SC_LEF) [env_list ADDITIONAL_LEFS]] {list --lef $lef}]] \
+  {*}[concat {*}[lmap lef [concat $::env(TECH_LEF) $::env(SC_LEF) [env_list ADDITIONAL_LEFS]] {list --lef [file normalize $lef]}]] \
   {*}[concat {*}[lmap stream [concat $streams [env_list MACRO_GDS]] {list --gds $stream}]] \
   {*}[concat {*}[lmap pattern $gds(allow_empty) {list --allow-empty $pattern}]] >@ stdout 2>@ stderr

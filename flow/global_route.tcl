@@ -3,6 +3,10 @@ source [file join [file dirname [info script]] load.tcl]
 
 set_dont_use $place(dont_use)
 set_routing_layers -signal $route(signal_layers) -clock $route(clock_layers)
+# the router's own settings, where the tool set has any
+if {[info exists ::env(ROUTE_HOOKS)] && [file exists $::env(ROUTE_HOOKS)]} {
+  source $::env(ROUTE_HOOKS)
+}
 foreach adjustment $route(adjustments) {
   set_global_routing_layer_adjustment {*}$adjustment
 }

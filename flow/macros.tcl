@@ -141,6 +141,22 @@ if {[info exists floorplan(partition_master)]} {
     foreach inst [lsort -command {apply {{a b} {string compare [$a getName] [$b getName]}}} [dict get $buffers $index]] \
         orient $orients offset $offsets {
       place_macro $inst [expr {$left + $offset}] $row_y $orient
+
+      # a strip kept free of cells in front of the pin edge, beyond the row halo
+      # and its end caps, gives the router room to reach the dense pins
+      if {[info exists macros(pin_keepout)]} {
+        set box [$inst getBBox]
+        set clear [um [expr {$macros(row_halo) + 0.5}]]
+        set keep [um $macros(pin_keepout)]
+        if {$orient eq "MY"} {
+          set x0 [expr {[$box xMax] + $clear}]
+          set x1 [expr {$x0 + $keep}]
+        } else {
+          set x1 [expr {[$box xMin] - $clear}]
+          set x0 [expr {$x1 - $keep}]
+        }
+        odb::dbBlockage_create $block $x0 [$box yMin] $x1 [$box yMax]
+      }
     }
   }
 }

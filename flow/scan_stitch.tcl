@@ -22,6 +22,10 @@ proc plain_name {inst} {
   return [string map {\\ ""} [$inst getName]]
 }
 
+if {![info exists scan(chain_tail)]} {
+  set scan(chain_tail) {}
+}
+
 proc sync_first_stage {inst} {
   return [string match $::scan(sync_first_stage) [plain_name $inst]]
 }
@@ -94,6 +98,16 @@ foreach clock $scan(domains) {
         }
       }
     }
+    # flops that end their chain, so their output reaches only scan_out
+    foreach pattern $scan(chain_tail) {
+      foreach inst $order {
+        if {[string match $pattern [plain_name $inst]]} {
+          set order [concat [lsearch -all -inline -exact -not $order $inst] [list $inst]]
+          puts "scan_stitch: [plain_name $inst] ends its chain"
+        }
+      }
+    }
+
     set x 0
     set y 0
     foreach inst $strip {

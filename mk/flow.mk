@@ -53,6 +53,8 @@ final_STEPS = $(FINAL_STEPS)
 CORNER_STEPS = $(CTS_STEPS) $(ROUTE_STEPS) $(FINAL_STEPS)
 # the functional mode is repaired up to routing, the ECO takes the shift mode
 ECO_STEPS = 6_1_eco
+# the router's own settings, read at global route and by the final extraction
+HOOK_STEPS = 5_1_global_route 6_2_final
 step_script = flow/$(subst $(space),_,$(wordlist 3,9,$(subst _, ,$(1)))).tcl
 space = $(empty) $(empty)
 
@@ -124,8 +126,8 @@ equiv-$(1): synth-$(1)
 	@echo "equiv-$(1): $$(or $$($(1)_EQUIV_DB),$$($(1)_NETLIST)) against the RTL"
 	cd $$$$(realpath $$($(1)_DIR)/equiv) && $$(EQUIV_COMMAND) job.yaml
 
-# sign-off's early checks, on the placed design or else the netlist
-$(1)_EARLY = $$(lastword $$(wildcard $$($(1)_DIR)/1_synth.v $$(foreach step,$$(LAYOUT_STEPS),$$($(1)_DIR)/$$(step).def)))
+# sign-off's early checks, on the placed design (before the tree) or else the netlist
+$(1)_EARLY = $$(lastword $$(wildcard $$($(1)_DIR)/1_synth.v $$(foreach step,$$(FLOORPLAN_STEPS) $$(PLACE_STEPS),$$($(1)_DIR)/$$(step).def)))
 
 early-$(1):
 	@test -n "$$($(1)_EARLY)" || { echo "early-$(1): nothing synthesized or placed in $$($(1)_DIR)"; exit 1; }
@@ -161,6 +163,7 @@ step-$(1)-$(2): $$(if $(3),step-$(1)-$(3),synth-$(1) $$($(1)_LAYOUT_NEEDS))
 			$$(if $$(filter $(2),$$(ECO_STEPS)),constraints/$$($(1)_TOP).shift.sdc) \
 			$$(if $$(filter $(2),$$(CORNER_STEPS)),$$($(1)_MACRO_LIBS_TT) $$($(1)_MACRO_LIBS_FF)) \
 			$$(if $$(filter $(2),6_2_final),flow/gds.py $$($(1)_MACRO_GDS)) \
+			$$(if $$(filter $(2),$$(HOOK_STEPS)),$$($(1)_ROUTE_HOOKS)) \
 			$$(if $(3),$$($(1)_DIR)/$(3).odb,$$($(1)_DIR)/1_synth.v),--input $$(file)) \
 		--output $$($(1)_DIR)/$(2).odb --output $$($(1)_DIR)/$(2).def \
 		$$(if $$(filter $(2),6_2_final),$$(foreach suffix,$$(FINAL_OUTPUTS),--output $$($(1)_DIR)/$(2)$$(suffix))) \
@@ -174,6 +177,7 @@ step-$(1)-$(2): $$(if $(3),step-$(1)-$(3),synth-$(1) $$($(1)_LAYOUT_NEEDS))
 		NETLIST=$$($(1)_DIR)/1_synth.v SDC=constraints/$$($(1)_TOP).$$(if $$(filter $(2),$$(ECO_STEPS)),shift,func).sdc \
 		$$(if $(3),IN_DB=$$($(1)_DIR)/$(3).odb) OUT_DB=$$($(1)_DIR)/$(2).odb OUT_DEF=$$($(1)_DIR)/$(2).def \
 		SCAN_CHAINS_FILE=$$($(1)_DIR)/scan_chains.txt \
+		$$(if $$(and $$(filter $(2),$$(HOOK_STEPS)),$$($(1)_ROUTE_HOOKS)),ROUTE_HOOKS=$$($(1)_ROUTE_HOOKS)) \
 		$$(LAYOUT_COMMAND) $$(call step_script,$(2))
 
 .PHONY: step-$(1)-$(2)

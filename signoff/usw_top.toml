@@ -1,5 +1,7 @@
 include = "signoff/usw_top.limits.toml"
 design = "design.json"
+# a top with eight partitions flat takes the tools about three times their usual time
+patience = 3
 
 [files]
 synth = "build/usw_top/1_synth.v"

@@ -32,6 +32,8 @@ set macros(row_min_width) 14
 set macros(logic_gap) 18.0
 set macros(partition_gap) 4.32
 set macros(guide_density) 0.5
+# the buffer macros' 211 pins sit on one edge within 33.6 um
+set macros(pin_keepout) 2.0
 
 # pins
 set pins(vertical_layer) M5
@@ -73,6 +75,9 @@ set scan(enable_port) scan_en
 set scan(sync_first_stage) {*.stage\[0\]*}
 set scan(band) 2.16
 set scan(buffer) BUFx2_ASAP7_75t_L
+# the divider register is clocked ahead of the core_clk leaves, so it ends its
+# chain and its output goes only to scan_out, whose hold is budgeted at the pin
+set scan(chain_tail) {u_cfg_clock.u_cfg_div.divided*}
 
 # placement
 set place(density) 0.60
@@ -91,9 +96,9 @@ set cts(root_buffer) BUFx12_ASAP7_75t_SL
 set cts(wire_layer) M5
 set cts(max_skew) 40
 set cts(macro_clock_pins) {fakeregfile_128x64/wclk fakeregfile_128x64/rclk}
-# the divider clocked three buffer levels ahead of the leaves; closer to the root
-# its own scan shift path into u_cfg_clock.started misses hold by 257 ps
-set cts(divider_taps) {{u_cfg_clock.u_cfg_div.divided* 3}}
+# the divider clocked six buffer levels ahead of the leaves, just below the first
+# buffer of the tree, so that cfg_clk's own tree ends about where core_clk's does
+set cts(divider_taps) {{u_cfg_clock.u_cfg_div.divided* 6}}
 
 # timing repair, in ps
 set repair(setup_margin) 10
@@ -107,7 +112,9 @@ set repair(hold_buffer_percent) 40
 # routing
 set route(signal_layers) M2-M7
 set route(clock_layers) M4-M7
-set route(adjustments) {{M2 0.5} {M3 0.4} {M4 0.3} {M5 0.2} {M6 0.2} {M7 0.2}}
+# M4 and M6 carry no cell pins, and over the partitions no horizontal layer is
+# free, so the band between the partition rows keeps most of their tracks
+set route(adjustments) {{M2 0.5} {M3 0.4} {M4 0.1} {M5 0.2} {M6 0.05} {M7 0.2}}
 set route(fill_cells) {FILLER*_ASAP7_75t_L FILLER*_ASAP7_75t_SL FILLER*_ASAP7_75t_R}
 
 # layout stream, with macros that have no drawn view
