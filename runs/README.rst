@@ -237,6 +237,30 @@ The commit is the one at HEAD when the run started. The RTL was edited while the
      - not run
      - 109940 (after the tree)
      - run 4 routed globally, congestion as in runs 1 and 2
+   * - `top_route <top_route.rst>`_ 7
+     - 2026-12-24
+     - 85a7f7b
+     - usw_top
+     - final, GDS, sign-off on newer partition views
+     - -395.5 (SS, extracted, AXI outputs), -194.2 (core_clk)
+     - not recorded
+     - +8.0 / -25.3 / -52.4 (SS / TT / FF, extracted)
+     - 8236 (12907)
+     - 8356 (router, after the ECO)
+     - 11712 (final, without fill)
+     - divider ends its chain, tap six levels up, crosstalk cures off, M4 and M6 adjustments lowered
+   * - `top_route <top_route.rst>`_ 8
+     - 2026-12-24
+     - 85a7f7b
+     - usw_top
+     - final, GDS, quick sign-off
+     - -347.1 (sign-off, SS, AXI outputs), -237.3 (registers)
+     - -3567 (sign-off, SS: registers -1872, AXI outputs -1695)
+     - +21.9 / +16.3 / +8.3 (sign-off, SS / TT / FF)
+     - 3861 (5917)
+     - 4118 (router, after the ECO)
+     - 11263 (final, without fill)
+     - as run 7 with 2 um kept free of cells in front of the buffer macros' pins
 
 Pictures of the placed levels from runs B and 2:
 

@@ -1,7 +1,7 @@
 Top routing and GDS
 ===================
 
-The top was taken from its floorplan through the clock tree, global and detailed routing, fill, the shift-mode ECO and the final outputs on the rerun partition's views and stream (``make final-top LAYOUT_THREADS=8``). Run 7 is the layout that sign-off read. Run 8 added a keep-out in front of the buffer macros' pins and was routed in a build folder of its own while sign-off read run 7. Both started from commit 85a7f7b with the flow changes below in the working tree. The top's netlist is the synthesis of 14:51, and every stage from the floorplan on was redone.
+The top was taken from its floorplan through the clock tree, global and detailed routing, fill, the shift-mode ECO and the final outputs (``make final-top LAYOUT_THREADS=8``). Both runs started from commit 85a7f7b with the flow changes below in the working tree, on the top's netlist synthesized at 14:51. Run 7 was laid out on the partition's views of 15:38. The partition was then rerun once more, and its views and stream were rewritten at 16:18, while run 7 was in detailed routing. Run 8 added a keep-out in front of the buffer macros' pins and started at 16:37 on the new views, in a build folder of its own (``make final-top BUILD=build/top-route/b8``, with the partition's folder linked in), because sign-off was reading run 7 from the usual one.
 
 Divider and scan chain
 ----------------------
@@ -15,12 +15,12 @@ In run 5 the divider register's scan shift path into ``u_cfg_clock.started/SI`` 
    cts_repair: SS  setup -91.4 ps  hold 11.4 ps
    cts_repair: FF  setup -77.3 ps  hold 2.4 ps
 
-Hold between cfg_clk and core_clk is met after the tree at every corner. The cfg_clk tree reads 119.5 to 127.7 ps below the mux and the whole clock 401 to 465 ps, against 563 ps with three levels. The one setup miss after the tree is ``u_reset.stretch`` to the AXI outputs (``s_axi_bvalid``, ``s_axi_wready``, ``s_axi_rvalid``, ``s_axi_arready``, ``s_axi_awready``). It already misses by 67 ps at placement with ideal clocks. The stretch register changes on the core_clk edge between two cfg_clk edges, and the outputs are budgeted 770 ps outside the cfg_clk period, so the path has 851 - 770 - 51 ps at most. Run 8 shows the same paths trading setup for hold (-16.9 ps setup, -53.0 ps hold on ``s_axi_arready`` after the tree). No tap position closes them. The budget of the AXI outputs or the stretch register needs a change, which is outside the layout.
+Hold between cfg_clk and core_clk is met after the tree at every corner. The cfg_clk tree takes 119.5 to 127.7 ps below its mux, and the final skew report pairs cfg_clk registers at 401 and 465 ps, where run 4's three levels clocked them at about 563 ps. The one setup miss after the tree is ``u_reset.stretch`` to the AXI outputs (``s_axi_bvalid``, ``s_axi_wready``, ``s_axi_rvalid``, ``s_axi_arready``, ``s_axi_awready``). It already misses by 67 ps at placement with ideal clocks. The stretch register changes on the core_clk edge between two cfg_clk edges, and the outputs are budgeted 770 ps outside the cfg_clk period, so the path has 851 - 770 - 51 ps at most. Run 8 shows the same paths trading setup for hold (-16.9 ps setup, -53.0 ps hold on ``s_axi_arready`` after the tree). No tap position closes them. The budget of the AXI outputs or the stretch register needs a change, which is outside the layout.
 
 Crosstalk buffering
 -------------------
 
-At global route, repair_design added about 25,000 buffers to ~3,500 long wires in runs 1, 2 and 6. These are the router's own cures for nets that switching neighbours among the hardened blocks might disturb, which no limit of the specification asks for. They are turned off by a hook of the router's own in ``tools/``, which the global route and the final step source. On run 6's clock-tree database, with run 6's settings otherwise:
+At global route, repair_design added about 25,000 buffers to about 3,500 long wires in runs 1, 2 and 6. These are the router's own cures for nets that switching neighbours among the hardened blocks might disturb, which no limit of the specification asks for. They are turned off by a hook of the router's own in ``tools/``, which the global route and the final step source. On run 6's clock-tree database, with run 6's settings otherwise:
 
 ==================================  =====================  =====================
 figure (global route, run 6 tree)   cures on               cures off
@@ -33,9 +33,9 @@ setup / hold after repair, FF       -131.4 / -334.0 ps     +3.1 / -75.5 ps
 Congestion
 ----------
 
-The overflow lay along the band between the partition rows, before any repair. Two things make it. First, the layer adjustments took 53% of M2, 33% of M4 and 23% of M6, the only horizontal layers, and the partitions block M1 to M6, so horizontal wires exist only in the band. M4 and M6 carry no cell pins, and their adjustments were lowered to 0.1 and 0.05, with M2 kept at 0.5 for pin access. On the same placement that took the edges over the adjusted capacity from 19,880 (32,304 tracks) to 8,108 (12,557). Second, the allocator and crossbar are guided into a strip of 220 x 26 um between the buffer rows, and that strip holds 59% cell area with about 1,900 hold buffers, against 18 to 20% in the rows above and below. What remains after the adjustment lies in columns over the middle buffer macro of ports 1, 2, 6 and 7, where the macro blocks M1 to M4 and only M6 is left across it, and at the partitions' pin edges (544 pins within 62 um on M5).
+The overflow lay along the band between the partition rows, before any repair. Two things make it. First, the layer adjustments took 53% of M2, 33% of M4 and 23% of M6, the only horizontal layers, and the partitions block M1 to M6, so horizontal wires exist only in the band. M4 and M6 carry no cell pins, and their adjustments were lowered to 0.1 and 0.05, with M2 kept at 0.5 for pin access. On the same placement that took the edges over the adjusted capacity from 19,880 (32,304 tracks) to 8,108 (12,557). Second, the allocator and crossbar are guided into a strip of 220 x 26 um between the buffer rows. On run 6's tree that strip held 59% cell area, against 18 to 20% in the rows above and below, and after run 7's global route its part over port 2 (x 243 to 307 um) held 65%, 1,875 of its cells hold buffers. What remains after the adjustment lies in columns over the middle buffer macro of ports 1, 2, 6 and 7, where the macro blocks M1 to M4 and only M6 is left across it, and at the partitions' pin edges (544 pins within 62 um on M5).
 
-Three other placements were tried and rejected at global route:
+Three other placements were tried and rejected:
 
 - The centre guide over the whole band, up to the partitions, with a placement density of 0.45: setup -246.5 ps at SS after the tree, against -91.4 ps.
 - The same guide with routability-driven placement: global routing failed, with 5,325 nets to cross the band between x 272 and 361 um over 4,181 tracks.
@@ -44,12 +44,12 @@ Three other placements were tried and rejected at global route:
 Detailed routing and final
 --------------------------
 
-The router stopped with 8,495 violations after four rounds, as the count no longer fell. They lie at the pin edges of the buffer macros (at the middle macro of port 2 alone, 1,300 within its 8.4 um), over the macros on M2, M4 and M6, and 220 between the notch ports and the notch corner (``axi_rst_n`` first), which no wire mends. Most are shorts on M6 (1,692) and M4 (880) and spacing and end-of-line rules on M4. The ECO repaired the shift mode's hold with 4,650 buffers, routed 7,467 nets again and left 8,356 violations. The final extraction then refused the layout for its shorts, so the final step now keeps the extraction over connection faults, as the hook sets, and wrote the SPEF files and the GDS.
+The router stopped with 8,495 violations after four rounds, since those left sat at obstructions, pins and straps, which wires do not move. They lie at the pin edges of the buffer macros (at the middle macro of port 2 alone, 1,300 within its 8.4 um), over the macros on M2, M4 and M6, and 220 between the notch ports and the notch corner (``axi_rst_n`` first), which no wire mends. Most are shorts on M6 (1,692) and M4 (880) and spacing and end-of-line rules on M4. The ECO repaired the shift mode's hold with 4,650 buffers, routed 7,467 nets again and left 8,356 violations. The final extraction then refused the layout for its shorts, so the final step now keeps the extraction over connection faults, as the hook sets, and wrote the SPEF files and the GDS.
 
 .. code-block:: text
 
    eco_before: FF  setup 1564.1 ps  hold -95.5 ps
-   [INFO RSZ-0032] Inserted 4650 hold buffers.
+   eco: 4650 hold buffers inserted
    eco: 7467 nets routed again
    eco_after: FF  setup 1553.1 ps  hold 9.9 ps
    final: SS  setup -395.5 ps  hold 8.0 ps
@@ -58,16 +58,73 @@ The router stopped with 8,495 violations after four rounds, as the count no long
 
 The worst paths at the final step are the stretch register to ``s_axi_bvalid`` (-395.5 ps at SS), ``u_axi_regs.core_request_probe`` to ``u_axi_core.write_index[6]`` (-194.2 ps) and, for hold, ``u_port6`` into ``u_input_buffer6.ram_in_write_enable[2]`` (-52.4 ps at FF). All are read on wires with shorts.
 
-Run 8 keeps a strip of 2 um free of cells in front of each buffer macro's pin edge, beyond the row halo and its end caps (``macros(pin_keepout)``). At global route that halved the edges over the adjusted capacity to 3,861 (5,917 tracks), and the router left 5,260 violations in a trial route against 8,495.
+Run 8 keeps a strip of 2 um free of cells in front of each buffer macro's pin edge, beyond the row halo and its end caps (``macros(pin_keepout)``). At global route that halved the edges over the adjusted capacity to 3,861 (5,917 tracks), and the router left 5,260 violations, 4,118 after the ECO. Setup on the global routes before repair came to -141.0, -11.4 and -11.2 ps at SS, TT and FF, against -243.8, -127.4 and -124.4 ps in run 7.
+
+Run 7's stream read the partition's LEF by a path relative to the project, which the stream reader takes from the DEF's folder. It found no LEF for ``usw_port``, made an empty cell of the DEF's size, and placed the three mirrored partitions off their sites. The final step now hands over whole paths. Run 8's final step was redone with that, and its stream reads the partition's LEF.
 
 Results
 -------
 
-RESULTS_TABLE
+The flow's own figures, from its final step on extracted wires (functional mode) and from the ECO (shift mode):
+
+=================================================  ===========================  ===========================  ===========================
+figure                                             runs 4 and 6 (before)        run 7                        run 8
+=================================================  ===========================  ===========================  ===========================
+divider tap, levels above a leaf                   3                            6                            6
+hold after the tree, SS / FF                       -88.0 / -64.9 ps             +11.4 / +2.4 ps              -53.0 / -18.2 ps
+edges over the adjusted capacity                   19,880 (32,304 tracks)       8,236 (12,907 tracks)        3,861 (5,917 tracks)
+repair_design buffers, global route                24,674                       683                          664
+setup at global route before repair, SS / TT / FF  -233.2 / -29.0 / +6.3 ps     -243.8 / -127.4 / -124.4 ps  -141.0 / -11.4 / -11.2 ps
+hold buffers, tree / global route / ECO            8,928 / not recorded / none  9,635 / 12,059 / 4,650       8,781 / 6,898 / 2,438
+router violations, route / after the ECO           not routed                   8,495 / 8,356                5,260 / 4,118
+setup, func, SS / TT / FF                          not routed                   -395.5 / -290.2 / -236.2 ps  -366.2 / -251.3 / -190.8 ps
+hold, func, SS / TT / FF                           not routed                   +8.0 / -25.3 / -52.4 ps      +21.8 / +16.8 / +9.9 ps
+hold, shift, SS / TT / FF (ECO)                    not routed                   +24.9 / +16.8 / +9.9 ps      +21.8 / +16.8 / +9.9 ps
+cell area without fill                             not routed                   11,712 um2                   11,263 um2
+=================================================  ===========================  ===========================  ===========================
+
+The worst setup paths are the AXI outputs behind the stretch register in both runs, then cfg_clk to core_clk transfers in the register block (``u_axi_regs.core_request`` to ``u_axi_core.write_index[1]``, -247.5 ps in run 8) and the configuration bus to the far partition (``u_axi_core.cfg_wr_index`` to ``u_port0``, -195.9 ps at run 8's global route). Cell area is the design's area less the eight partitions (92,686.8 um2) and the 24 buffer macros (6,741.5 um2).
 
 What failed or went unchecked
 -----------------------------
 
-SIGNOFF_MISSES
+Run 7's whole sign-off (``signoff run signoff/usw_top.toml --out build/top-signoff-full``, its log kept in ``build/top-route/run7-signoff``) passed lock, size, design, equiv, rtl, grid and macros. It read the partition's views of 16:18, which no longer matched run 7's layout, so its layout checks judge that mismatch as much as the top:
+
+- routing: 6,135 of 93,741 signal nets open, all at partition pins that moved in the new LEF (``u_port6/bw_class`` from x 174.4 to 164.8 um), besides the rule violations of the router.
+- lvs: seven cells differ between the stream and the database (the partition's cell and its placed copies), so no connection was traced.
+- gate-level timing: its own extraction left 3,180 nets without connections at the moved pins, and the timer stopped on that SPEF (STA-1670), so no sign-off slack exists for run 7.
+- structure: 24 unread inputs (``s_axi_wdata[10]`` and more) have no [[allow]] entry.
+- crossings: 28 reset crossings have no [[crossing]] entry in the functional mode.
+- bench, coverage, gatesim, power, ir and mutants are open, as the workload test fails on the RTL itself (79.0% of the output line in frame data against 88.6%).
+
+The drc check of run 7 was stopped after 116 of its windows, to leave memory for run 8's checks. It had found 1.62 million markers by then, most of them front-end rules (LIG to gate spacing, 410,000) and via spacing (V1.S.1, 273,000). The three misplaced partitions in run 7's stream overlap the top's cells, so that count says little about the top's wiring.
+
+Run 8 is laid out on the current views and streamed with the partition's LEF. Its quick sign-off (``signoff run build/top-route/usw_top_run8.toml --only slack,electrical,clocks --out build/top-signoff-quick``, a copy of the configuration with run 8's files) read one clean extraction and timed both modes at every corner:
+
+===========================  ==========  ==========  ==========
+figure (sign-off, run 8)     SS          TT          FF
+===========================  ==========  ==========  ==========
+setup, func, registers       -237.3 ps   met         met
+setup, func, AXI outputs     -347.1 ps   -237.0 ps   -178.7 ps
+hold, func                   +21.9 ps    +16.3 ps    +8.3 ps
+setup, shift                 +1489.4 ps  +1557.0 ps  +1594.1 ps
+hold, shift                  +21.9 ps    +16.3 ps    +8.3 ps
+pins over the slew limit     76          14          12
+===========================  ==========  ==========  ==========
+
+Slack failed on 13 of 45,724 register endpoints at SS (``u_axi_regs.core_request`` to ``u_axi_core.write_index[1]``, 1.872 ns in all) and on the five AXI outputs at every corner. Electrical failed on the slew of 76 pins at SS, the worst 505 ps against 320 ps (``_055516_/A``), in both modes. The clocks check had not ended when this record was written. The flow's tree builder put core_clk's sinks (partition pins and memories among them) at 153.5 to 408.9 ps and cfg_clk's registers at 116.8 to 128.2 ps below their mux.
+
+Run 8's whole sign-off (``signoff run build/top-route/usw_top_run8.toml --out build/top-signoff-full-run8``) had not ended when this record was written, so its drc, lvs, routing and clock figures are open. Of what had ended, lock, size, design, equiv, rtl and grid passed, structure and crossings failed as in run 7, and gatesim passed 20 of 22 runs on the final netlist, the two others being the workload test that also fails on the RTL.
+
+Other misses and gaps:
+
+- The AXI outputs behind ``u_reset.stretch`` miss setup or hold at every tap position, because their budget leaves about 30 ps for a path launched from core_clk between two cfg_clk edges. This needs a change of the output budget or of the RTL.
+- The router leaves thousands of violations at the buffer macros' pin edges and over the macros, and 220 at the notch ports, which no wire mends. The notch ports need their offset from the notch corner widened, and the buffer macros more room at their pins than 2 um.
+- Run 8's hold after the tree and at global route is unmet only on the AXI outputs; every other endpoint was repaired.
+- The hold repair at global route adds nearly as many buffers as the tree's (12,059 in run 7, 6,898 in run 8). In run 7, hold from the partitions' outputs into the input buffers' registers read 40 to 50 ps worse at FF on the global routes than on the placement estimate. Why the two estimates differ was not looked into.
+- The clock insertion and skew per clock come from the flow's reports only. Sign-off's clock figures of run 8 are in the quick run, and of run 7 there are none.
+- The buffer macros have no drawn view, so their cells in the stream are empty.
+
+The picture is run 7's top signal layer (M7), from ``make image-top``.
 
 .. image:: usw_top_route.png

@@ -48,3 +48,21 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan chains are stitched by the layout flow after the first global placement"
+
+[[allow]]
+what = "unread_input"
+names = ["s_axi_wdata"]
+reason = "the writable fields are PROBE_SEL bits 6:0 and a DeviceID entry's bits 31 and 2:0, so the other write data bits are ignored, as the register map says"
+
+# clock-domain crossings
+[[crossing]]
+scheme = "reset"
+from = ["axi_rst_n", "core_rst_n"]
+to = ["u_cfg_clock.u_hold_sync.stage", "u_reset.u_axi_sync.stage", "u_reset.u_core_sync.stage"]
+reason = "each asynchronous reset enters its domain through usw_reset_sync"
+
+[[crossing]]
+scheme = "other"
+from = ["p*_tx_rst_n", "p*_rx_rst_n", "core_rst_n"]
+to = ["u_port*.tx_rst_n", "u_port*.rx_rst_n", "u_port*.core_rst_n"]
+reason = "asynchronous resets passed to the partitions, which synchronize each in its own domain (the partition's own crossing entries)"
