@@ -114,7 +114,17 @@ pins over the slew limit     76          14          12
 
 Slack failed on 13 of 45,724 register endpoints at SS (``u_axi_regs.core_request`` to ``u_axi_core.write_index[1]``, 1.872 ns in all) and on the five AXI outputs at every corner. Electrical failed on the slew of 76 pins at SS, the worst 505 ps against 320 ps (``_055516_/A``), in both modes. The clocks check had not ended when this record was written. The flow's tree builder put core_clk's sinks (partition pins and memories among them) at 153.5 to 408.9 ps and cfg_clk's registers at 116.8 to 128.2 ps below their mux.
 
-Run 8's whole sign-off (``signoff run build/top-route/usw_top_run8.toml --out build/top-signoff-full-run8``) had not ended when this record was written, so its drc, lvs, routing and clock figures are open. Of what had ended, lock, size, design, equiv, rtl and grid passed, structure and crossings failed as in run 7, and gatesim passed 20 of 22 runs on the final netlist, the two others being the workload test that also fails on the RTL.
+Run 8's whole sign-off (``signoff run build/top-route/usw_top_run8.toml --out build/top-signoff-full-run8``, a copy of the configuration that points at run 8's files) stopped after its lvs check, before drc, routing, slack, clocks and electrical had ended, so those figures come from the quick run or are open. It read the configuration before the crossings and the unread write-data bits were listed, and before the pending rows of the bench existed:
+
+.. code-block:: text
+
+   FAIL  structure    5 of 6 items passed   (24 unread s_axi_wdata bits, now listed)
+   FAIL  crossings    1 of 2 items passed   (28 reset crossings, now listed)
+   ERROR placement    3 of 4 items passed   (check_placement gave no verdict)
+   FAIL  gatesim      20 of 22 items passed (the workload run)
+   FAIL  lvs          5 of 7 items passed   (197 shorts, 487 n-wells without a tap)
+
+Of what had ended, lock, size, design, equiv, rtl, grid and macros passed, and gatesim passed 20 of 22 runs on the final netlist, the two others being the workload test that also fails on the RTL.
 
 Other misses and gaps:
 
