@@ -46,10 +46,21 @@ both classes in arrival order. Its head frame is started when all of the
 following hold:
 
 * the link is up (state UP below) and ``cr_link_up`` is high;
-* the whole frame is in staging, so its length is known;
+* its first beat is in staging;
 * its class is not replaying;
 * fewer than ``WINDOW`` frames of its class are unacknowledged;
-* the class's replay region has free lines for all of the frame's data beats.
+* the class's replay region has free lines for all of the frame's data beats,
+  or for a largest frame (36 lines) while its last beat is not yet in staging.
+
+The frame is sent as it arrives. Once its first beat is in, the crossbar
+brings one beat every core cycle up to its last, and the line takes at most
+one beat a cycle, so staging never runs dry inside a frame (an assertion in
+``usw_link_tx`` checks it). The length for the EOF and the replay table is
+taken from the last beat. Starting on the first beat lets the next frame
+follow the current one on the line without a gap, which a start on the whole
+frame cannot do with 48 beats of staging: the next 288-byte frame is granted
+only after 24 beats of the current one have left, and would be complete only
+after the current one had ended.
 
 A head frame that waits blocks the frames behind it, including those of the
 other class. It is waiting only on acknowledgements from the far end, which do

@@ -67,8 +67,10 @@ beat, the count of valid bytes.
 Transmit
 ~~~~~~~~
 
-The beats enter the 48-beat staging FIFO of ``usw_link_tx``. The link layer
-gives each frame a sequence number of its class, frames it with SOF, EOF and
+The beats enter the 48-beat staging FIFO of ``usw_link_tx``. A frame is
+started on the line as soon as its first beat is in staging, since the
+crossbar delivers the rest one beat a cycle, twice the line's rate. The link
+layer gives each frame a sequence number of its class, frames it with SOF, EOF and
 CRC-16, and keeps its data beats in the class's region of the replay buffer
 until they are acknowledged. AFC, NAC and INIT beats are sent between frames
 ahead of the next SOF. Staging space goes back to the top's staging count a

@@ -7,6 +7,7 @@ module usw_link_stage
   input  logic         clear,
 
   input  logic         write_valid,
+  input  logic         write_first,
   input  logic         write_last,
   input  logic         write_class,
   input  logic [2:0]   write_bytes,
@@ -14,30 +15,40 @@ module usw_link_stage
 
   // data beats
   input  logic         read,
+  output logic         head_present,
   output logic [W-1:0] head_data,
 
-  // complete frames, oldest first
+  // frames whose first beat is in, oldest first
   input  logic         take_frame,
   output logic         frame_valid,
   output logic         frame_class,
-  output logic [5:0]   frame_last_beat,
-  output logic [2:0]   frame_last_bytes
+
+  // lengths of frames whose last beat is in and not yet sent, oldest first
+  input  logic         take_length,
+  output logic         length_valid,
+  output logic [5:0]   length_last_beat,
+  output logic [2:0]   length_last_bytes
 );
 
   // a frame is charged at least one unit, so staging never holds more frames than units
   localparam int FRAMES = STAGE_UNITS;
-  localparam int FRAME_W = 10;
+  localparam int LENGTH_W = 9;
 
   logic [5:0]         write_pointer;
   logic [5:0]         read_pointer;
   logic [5:0]         count;
   logic [W-1:0]       storage [STAGE_BEATS];
   logic [5:0]         write_beat;
-  logic [FRAME_W-1:0] frame_queue [FRAMES];
+  logic               class_queue [FRAMES];
   logic [3:0]         frame_write;
   logic [3:0]         frame_read;
   logic [3:0]         frame_count;
   logic               frame_push;
+  logic [LENGTH_W-1:0] length_queue [FRAMES];
+  logic [3:0]         length_write;
+  logic [3:0]         length_read;
+  logic [3:0]         length_count;
+  logic               length_push;
 
   // storage, one clock gate an entry
   for (genvar i = 0; i < STAGE_BEATS; i++) begin : g_entry
@@ -59,6 +70,7 @@ module usw_link_stage
     assign storage[i] = entry;
   end
 
+  assign head_present = count != '0;
   assign head_data = storage[read_pointer];
 
   // beat pointers
@@ -80,20 +92,20 @@ module usw_link_stage
     end
   end
 
-  // frame lengths, known once the last beat is in
-  assign frame_push = write_valid && write_last;
+  // frame classes, known at the first beat
+  assign frame_push = write_valid && write_first;
 
   always_ff @(posedge clk) begin
     if (rst || clear) begin
       for (int i = 0; i < FRAMES; i++) begin
-        frame_queue[i] <= '0;
+        class_queue[i] <= 1'b0;
       end
       frame_write <= '0;
       frame_read <= '0;
       frame_count <= '0;
     end else begin
       if (frame_push) begin
-        frame_queue[frame_write] <= {write_class, write_beat, write_bytes};
+        class_queue[frame_write] <= write_class;
         frame_write <= (frame_write == 4'(FRAMES - 1)) ? '0 : frame_write + 4'd1;
       end
       if (take_frame) begin
@@ -104,13 +116,40 @@ module usw_link_stage
   end
 
   assign frame_valid = frame_count != '0;
-  assign frame_class = frame_queue[frame_read][9];
-  assign frame_last_beat = frame_queue[frame_read][8:3];
-  assign frame_last_bytes = frame_queue[frame_read][2:0];
+  assign frame_class = class_queue[frame_read];
+
+  // frame lengths, known once the last beat is in
+  assign length_push = write_valid && write_last;
+
+  always_ff @(posedge clk) begin
+    if (rst || clear) begin
+      for (int i = 0; i < FRAMES; i++) begin
+        length_queue[i] <= '0;
+      end
+      length_write <= '0;
+      length_read <= '0;
+      length_count <= '0;
+    end else begin
+      if (length_push) begin
+        length_queue[length_write] <= {write_beat, write_bytes};
+        length_write <= (length_write == 4'(FRAMES - 1)) ? '0 : length_write + 4'd1;
+      end
+      if (take_length) begin
+        length_read <= (length_read == 4'(FRAMES - 1)) ? '0 : length_read + 4'd1;
+      end
+      length_count <= length_count + 4'(length_push) - 4'(take_length);
+    end
+  end
+
+  assign length_valid = length_count != '0;
+  assign length_last_beat = length_queue[length_read][8:3];
+  assign length_last_bytes = length_queue[length_read][2:0];
 
   assert property (@(posedge clk) disable iff (rst) !(write_valid && !read && count == 6'(STAGE_BEATS)));
   assert property (@(posedge clk) disable iff (rst) !(read && count == '0));
   assert property (@(posedge clk) disable iff (rst) !(frame_push && !take_frame && frame_count == 4'(FRAMES)));
   assert property (@(posedge clk) disable iff (rst) !(take_frame && !frame_valid));
+  assert property (@(posedge clk) disable iff (rst) !(length_push && !take_length && length_count == 4'(FRAMES)));
+  assert property (@(posedge clk) disable iff (rst) !(take_length && !length_valid));
 
 endmodule

@@ -59,13 +59,17 @@ module usw_link_tx
 
   // staging, discarded while the top may not grant
   logic         stage_read;
+  logic         beat_present;
   logic [W-1:0] head_data;
   logic         head_valid;
   logic         head_class;
-  logic [5:0]   head_last_beat;
-  logic [2:0]   head_last_bytes;
+  logic         length_valid;
+  logic [5:0]   length_last_beat;
+  logic [2:0]   length_last_bytes;
+  logic         head_whole;
   logic         head_fits;
   logic         start_new;
+  logic         frame_done;
 
   usw_link_stage u_stage (
     .clk              (clk),
@@ -73,22 +77,22 @@ module usw_link_tx
     .test_enable      (test_enable),
     .clear            (!cr_link_up),
     .write_valid      (xo_valid && cr_link_up),
+    .write_first      (xo_first),
     .write_last       (xo_last),
     .write_class      (xo_class),
     .write_bytes      (xo_bytes),
     .write_data       (xo_data),
-    .read             (stage_read),
-    .head_data        (head_data),
-    .take_frame       (start_new),
-    .frame_valid      (head_valid),
-    .frame_class      (head_class),
-    .frame_last_beat  (head_last_beat),
-    .frame_last_bytes (head_last_bytes)
+    .read              (stage_read),
+    .head_present      (beat_present),
+    .head_data         (head_data),
+    .take_frame        (start_new),
+    .frame_valid       (head_valid),
+    .frame_class       (head_class),
+    .take_length       (frame_done),
+    .length_valid      (length_valid),
+    .length_last_beat  (length_last_beat),
+    .length_last_bytes (length_last_bytes)
   );
-
-  // frames are delimited by their last beat in staging
-  logic unused_first;
-  assign unused_first = xo_first;
 
   // link up toward the top
   always_ff @(posedge clk) begin
@@ -191,7 +195,6 @@ module usw_link_tx
   logic                frame_class;
   logic [SEQ_W-1:0]    frame_sequence;
   logic [5:0]          frame_beats;
-  logic [5:0]          frame_last_beat;
   logic [LEN_W-1:0]    frame_bytes;
   logic [OFFSET_W-1:0] replay_offset;
   logic [5:0]          replay_left;
@@ -275,7 +278,7 @@ module usw_link_tx
         end
       end
       NEW_DATA: begin
-        send_data = can_issue;
+        send_data = can_issue && beat_present;
       end
       NEW_END: begin
         send_end = can_issue;
@@ -312,13 +315,15 @@ module usw_link_tx
 
   assign stage_read = send_data;
 
+  // a frame starts on its first staged beat, and its length comes with its last
+  assign frame_done = send_data && length_valid && frame_beats == length_last_beat;
+
   always_ff @(posedge clk) begin
     if (rst || !link_up) begin
       mode <= BETWEEN;
       frame_class <= 1'b0;
       frame_sequence <= '0;
       frame_beats <= '0;
-      frame_last_beat <= '0;
       frame_bytes <= '0;
       replay_offset <= '0;
       replay_left <= '0;
@@ -340,16 +345,15 @@ module usw_link_tx
             frame_class <= head_class;
             frame_sequence <= next_sequence[head_class];
             frame_beats <= '0;
-            frame_last_beat <= head_last_beat;
-            frame_bytes <= {head_last_beat, head_last_bytes} + LEN_W'(1);
           end
         end
         NEW_DATA: begin
           if (send_data) begin
             frame_beats <= frame_beats + 6'd1;
-            if (frame_beats == frame_last_beat) begin
-              mode <= NEW_END;
-            end
+          end
+          if (frame_done) begin
+            mode <= NEW_END;
+            frame_bytes <= {length_last_beat, length_last_bytes} + LEN_W'(1);
           end
         end
         NEW_END: begin
@@ -393,7 +397,7 @@ module usw_link_tx
       cr_stage_valid <= 1'b0;
       cr_stage_units <= '0;
     end else begin
-      cr_stage_valid <= send_data && (frame_beats[1:0] == 2'd3 || frame_beats == frame_last_beat);
+      cr_stage_valid <= send_data && (frame_beats[1:0] == 2'd3 || frame_done);
       cr_stage_units <= 4'd1;
     end
   end
@@ -484,14 +488,22 @@ module usw_link_tx
     end
   end
 
-  // head frame fits its class region, checked against the lines written up to the previous cycle
+  // head frame fits its class region, checked against the lines written up to
+  // the previous cycle; a frame whose last beat is not in yet needs room for
+  // the largest frame
+  assign head_whole = length_valid && mode != NEW_DATA;
+
   always_ff @(posedge clk) begin
     if (rst) begin
       head_fits <= 1'b0;
     end else begin
-      head_fits <= head_valid && free_lines[head_class*8 +: 8] > 8'(head_last_beat);
+      head_fits <= head_valid && free_lines[head_class*8 +: 8] > (head_whole ? 8'(length_last_beat) : 8'(MAX_FRAME_BEATS - 1));
     end
   end
+
+  // the crossbar brings a frame one beat a cycle from its first beat on, so
+  // staging never runs dry inside a frame, which would put a gap on the line
+  assert property (@(posedge clk) disable iff (rst) !(mode == NEW_DATA && can_issue && !beat_present));
 
   always_ff @(posedge clk) begin
     if (rst) begin

@@ -78,7 +78,3 @@ from = ["u_tx_fifo.g_entry[*].value"]
 to = ["u_lane_dist.rmmi_tx_data", "u_lane_dist.rmmi_tx_flag"]
 reason = "transmit FIFO words, read only behind the synchronized write pointer"
 
-[[allow]]
-what = "unread_input"
-names = ["xo_first"]
-reason = "the crossbar interface marks both ends of a frame; the partition delimits frames by xo_last alone, and the top's crossbar drives xo_first for every output"
