@@ -62,6 +62,13 @@ set_input_delay {*}$cfg_outside -min 0 $axi_inputs
 set_output_delay {*}$cfg_outside -max 770 $axi_outputs
 set_output_delay {*}$cfg_outside -min 0 $axi_outputs
 
+# the gate in front of the handshake outputs is a core_clk register loaded only
+# on the edges that are cfg_clk rising edges (assertion
+# a_outputs_held_on_cfg_edge in usw_top_reset), so it has a whole cfg_clk cycle
+set axi_output_gate [get_cells {u_reset.outputs_held*}]
+set_multicycle_path 2 -setup -start -from $axi_output_gate -to $axi_outputs
+set_multicycle_path 1 -hold -start -from $axi_output_gate -to $axi_outputs
+
 # cfg_phase on core_clk
 # its register stands beside the notch pins like the partitions' boundary
 # registers, so it gets their budget: 60% of the period outside the top

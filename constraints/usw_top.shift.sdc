@@ -16,6 +16,15 @@ set_case_analysis 1 [get_ports test_mode]
 # the chains shift on every scan_clk edge
 set_case_analysis 1 [get_ports scan_en]
 
+# with scan_en high every flop takes its scan input, and each chain stays
+# inside one clock domain, so a path between the register block (cfg_clk in
+# functional mode) and a core_clk register ends at a data input that the scan
+# mux ignores; hold buffers there would only slow the functional transfer
+set cfg_registers [get_cells {u_axi_regs.*}]
+set core_registers [delete_from_list [all_registers] $cfg_registers]
+set_false_path -hold -from $cfg_registers -to $core_registers
+set_false_path -hold -from $core_registers -to $cfg_registers
+
 # drivers and loads
 set_driving_cell -lib_cell BUFx4_ASAP7_75t_L -pin Y [all_inputs]
 set_load 4 [all_outputs]

@@ -46,6 +46,9 @@ Design status
 
 The RTL is frozen at commit 49e892a. A later RTL change must carry its
 reason in the commit message: a report, a review finding or a failing test.
-The known open item that calls for one is the output line share: the
-transmitter starts only whole frames, so a stream of 288-byte frames keeps
-the output line 79.0% busy with frame data against 88.6% on a busy line.
+Two changes followed the freeze. The transmitter starts a frame on its first
+staged beat, because the workload test found the output line 79.0% busy with
+frame data against the 88.6% of a busy line (89.1% after the change). The
+AXI handshake outputs are gated by a register that moves on ``cfg_clk``'s
+rising edges, because sign-off found the gate's ``core_clk`` path to the pins
+347 ps short at the slow corner.

@@ -3,6 +3,7 @@ module usw_axi_regs
 (
   input  logic                              clk,
   input  logic                              axi_reset,
+  input  logic                              outputs_held,
   input  logic                              test_mode,
 
   // AXI4-Lite
@@ -46,18 +47,19 @@ module usw_axi_regs
 );
 
   // handshake outputs stay low while the register block is in reset, also at
-  // power-up, when cfg_clk stands still and their flops have not been reset yet
+  // power-up, when cfg_clk stands still and their flops have not been reset
+  // yet; the gate follows the reset at cfg_clk's rising edges
   logic awready_q;
   logic wready_q;
   logic arready_q;
   logic bvalid_q;
   logic rvalid_q;
 
-  assign s_axi_awready = awready_q & ~axi_reset;
-  assign s_axi_wready = wready_q & ~axi_reset;
-  assign s_axi_arready = arready_q & ~axi_reset;
-  assign s_axi_bvalid = bvalid_q & ~axi_reset;
-  assign s_axi_rvalid = rvalid_q & ~axi_reset;
+  assign s_axi_awready = awready_q & ~outputs_held;
+  assign s_axi_wready = wready_q & ~outputs_held;
+  assign s_axi_arready = arready_q & ~outputs_held;
+  assign s_axi_bvalid = bvalid_q & ~outputs_held;
+  assign s_axi_rvalid = rvalid_q & ~outputs_held;
 
   localparam logic [31:0] ID_VALUE = 32'h5553_5701;
   localparam logic [1:0] RESP_OKAY = 2'b00;

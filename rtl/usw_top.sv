@@ -128,6 +128,7 @@ module usw_top
   logic                    divider_held;
   logic [RESET_COPIES-1:0] core_reset;
   logic                    axi_reset;
+  logic                    axi_outputs_held;
 
   // partition interfaces
   logic [PORTS-1:0]                    bw_valid;
@@ -244,7 +245,8 @@ module usw_top
     .divider_held    (divider_held),
     .cfg_phase       (cfg_phase),
     .core_reset      (core_reset),
-    .axi_reset       (axi_reset)
+    .axi_reset       (axi_reset),
+    .axi_outputs_held (axi_outputs_held)
   );
 
   // port 0
@@ -978,6 +980,7 @@ module usw_top
   usw_axi_regs u_axi_regs (
     .clk                (cfg_clock),
     .axi_reset          (axi_reset),
+    .outputs_held       (axi_outputs_held),
     .test_mode          (test_mode),
     .s_axi_awaddr       (s_axi_awaddr),
     .s_axi_awvalid      (s_axi_awvalid),

@@ -8,7 +8,8 @@ module usw_top_reset #(
   input  logic              divider_held,
   input  logic              cfg_phase,
   output logic [COPIES-1:0] core_reset,
-  output logic              axi_reset
+  output logic              axi_reset,
+  output logic              axi_outputs_held
 );
 
   // minimum lengths at the pins, in core_clk cycles: core_rst_n 2, and
@@ -62,5 +63,23 @@ module usw_top_reset #(
   end
 
   assign axi_reset = stretch & ~test_mode;
+
+  // the AXI handshake outputs take the stretched reset only on the core_clk
+  // edges that are cfg_clk rising edges (cfg_phase high in the cycle before),
+  // and on every edge at power-up, when cfg_clk stands still, so that the gate
+  // in front of them has a whole cfg_clk cycle to the pins (a multicycle
+  // exception in the constraints)
+  logic outputs_held;
+
+  always_ff @(posedge clk) begin
+    if (cfg_phase | divider_held) begin
+      outputs_held <= stretch | divider_held;
+    end
+  end
+
+  assign axi_outputs_held = outputs_held & ~test_mode;
+
+  a_outputs_held_on_cfg_edge: assert property (@(posedge clk) disable iff (divider_held)
+    outputs_held != $past(outputs_held) |-> $past(cfg_phase) || $past(divider_held));
 
 endmodule
