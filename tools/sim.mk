@@ -9,8 +9,9 @@ BENCH_INCLUDES := tb/usw_tb_cases.svh
 
 # sign-off brings its own models of kit cells, so these stay out of the bench's file list
 BENCH_CELLS := tb/usw_tb_cells.sv
+# --assert runs the RTL's own assertions, which are otherwise compiled out
 BENCH_FLAGS := --binary --timing -j 4 --top-module tb -Wno-fatal -Wno-lint -Wno-style -Wno-TIMESCALEMOD \
-	--timescale 1ns/1ps -O3
+	--timescale 1ns/1ps -O3 --assert
 
 .PHONY: bench bench-poppy bench-lint
 
