@@ -35,17 +35,36 @@ receive data at the clock edge on ports 1 to 7 and waited less, which took
 Results
 -------
 
-All runs but workload pass. The workload run prints ``FIGURE frame_cycles
-36`` and ``FIGURE line_share_pct 79.0`` and fails its floor: a busy line
-carries 88.6% frame data under the link layer's AFC rules, and the switch's
-outputs carry 79.0% while the inputs offer 84 to 91%. The transmitter
-starts only whole frames, and 48 beats of staging cannot take the next
-288-byte frame while the current one drains, so the line idles and the gaps
-fill with AFCs. A trial with 60 beats of staging reached 87.9%. The fix, a
-start on the first staged beat with AFCs held to two a frame, is not made,
-and the miss stands in ``signoff/pending``. Because every run must pass for
-them, coverage, mutants, gate-level simulation, power and IR drop do not run
-at either level while it fails.
+From commit 5b5c6d7 the transmitter starts a frame on its first staged
+beat, and the frame's length is taken once its last beat is staged. Every
+run passes. The workload run prints ``FIGURE frame_cycles 36`` and
+``FIGURE line_share_pct 89.1`` against the 88.6% floor of a busy line, and
+its lowest output carries 86.6% of its line in frame data. Before the
+change the outputs carried 79.0%, because the transmitter started only
+whole frames and 48 beats of staging could not take the next 288-byte
+frame while the current one drained.
+
+The sign-off run at commit 53ad931 (``signoff run signoff/usw_top.toml
+--only lock,design,bench,coverage,mutants``) passed all five checks:
+
+.. code-block:: text
+
+   PASS  bench        31 of 31 items passed, 337 s
+         note: the runs took 46 s in all; over 40 s makes gatesim and mutants slow
+   PASS  coverage     3 of 3 items passed, 364 s
+   PASS  mutants      2 of 2 items passed, 791 s
+   figures: bench_line_share_pct=89.1 bench_frame_cycles=36 bench_commit_cycles=9
+
+The 46 s were measured while two layout runs shared the machine. The
+partition's run of the same five checks passed bench, coverage and mutants
+too. The seven survivors are those of the table below that are marked as
+surviving, at the same lines.
+
+From commit 7730d16 the bench is built with the RTL's assertions, which
+were not evaluated before, and all eleven runs pass with them. To see the
+assertions act, the AXI handshake gate was loaded on ``~cfg_phase |
+divider_held`` in a copy of the RTL: the resets runs then failed on
+``a_outputs_held_on_cfg_edge``.
 
 Before the floor was added (bench of 8874bf7), coverage passed at the top
 (3 of 3 items) and mutants caught 20 of 30 over all modules (85% needed) and

@@ -126,6 +126,27 @@ Run 8's whole sign-off (``signoff run build/top-route/usw_top_run8.toml --out bu
 
 Of what had ended, lock, size, design, equiv, rtl, grid and macros passed, and gatesim passed 20 of 22 runs on the final netlist, the two others being the workload test that also fails on the RTL.
 
+A second whole sign-off of run 8 (``signoff run build/top-route/usw_top_run8b.toml --out build/top-signoff-run8b``, from a clone at commit 911586c with the configuration pointing at run 8's files) ran every check to its end in both modes. Its verdict was FAIL, with 13 checks passed (lock, size, structure, design, equiv, crossings, grid, rtl, macros, parasitics, corners, exceptions, sdc):
+
+.. code-block:: text
+
+   FAIL  bench, coverage, mutants, gatesim, power, ir   (the workload run, on the RTL of 911586c)
+   ERROR placement    check_placement crashed (vector::_M_range_check: __n 682 >= size 399)
+   FAIL  routing      4 of 41 items passed
+   FAIL  drc          M3.S.6 2, M4.S.2 74, M5.S.2 78, M6.S.2 140, M7.S.2 4, V4 8, V5 42, V6 38 (392 of 1,960 windows)
+   FAIL  lvs          197 shorts, 487 n-wells without a tap
+   FAIL  slack        func SS -237.3 ps (u_axi_regs.core_request to u_axi_core.write_index, 13 endpoints);
+                      AXI outputs -347.1 / -237.0 / -178.7 ps at SS / TT / FF; hold +8.3 ps worst
+   FAIL  clocks       clock-pin slew 248.67 ps at TT (u_input_buffer7.ram_in_write_enable[0]/CLK),
+                      445 of 13,804 pins over 60 ps, both modes
+   FAIL  electrical   76 / 14 / 12 pins over the slew limit at SS / TT / FF
+   FAIL  constrained  shift: 17 clock inputs without input delay, 24 partition clock pins without a clock
+   FAIL  levels       the partition's report of that time said FAIL
+   ERROR goals        bench_max_frame_cycles not measured, as the workload run failed
+   FAIL  record       no row in runs/signoff.csv (the run was made without --record)
+
+The drc markers lie in 392 of the deck's 1,960 windows. The deck also reported 383,336 markers in 17 rules that the kit's stock blocks break as well. The two causes of the slack misses were then removed in the RTL and constraints (the AXI handshake gate, and the shift mode's hold repair between the register block and the rest).
+
 Other misses and gaps:
 
 - The AXI outputs behind ``u_reset.stretch`` miss setup or hold at every tap position, because their budget leaves about 30 ps for a path launched from core_clk between two cfg_clk edges. This needs a change of the output budget or of the RTL.
