@@ -121,12 +121,45 @@ foreach inst [$block getInsts] {
 
 clock_tree_synthesis -buf_list $cts(buffers) -root_buf $cts(root_buffer) -max_skew $cts(max_skew)
 
+# a memory pin's load is that of a whole leaf of registers, so where the level names a
+# buffer for it the pin gets a leaf of its own, fed from the net above its neighbours' leaf
+proc macro_leaf {iterm net} {
+  set master [[ord::get_db] findMaster $::cts(macro_buffer)]
+  set index [incr ::macro_leaves]
+  set buffer [odb::dbInst_create $::block $master clkbuf_macro_$index]
+  set leaf [odb::dbNet_create $::block clknet_macro_$index]
+  $leaf setSigType CLOCK
+  [$buffer findITerm A] connect $net
+  [$buffer findITerm Y] connect $leaf
+
+  # beside the pin, on the logic's side of the macro; detailed placement legalises it
+  lassign [pin_location $iterm] x y
+  set macro [[$iterm getInst] getBBox]
+  set core [$::block getCoreArea]
+  if {$x - [$macro xMin] < [$macro xMax] - $x} {
+    set x [expr {[$macro xMin] - 2 * [$master getWidth]}]
+  } else {
+    set x [expr {[$macro xMax] + [$master getWidth]}]
+  }
+  set x [expr {max([$core xMin], min([$core xMax] - [$master getWidth], $x))}]
+  set y [expr {max([$core yMin], min([$core yMax] - [$master getHeight], $y - [$master getHeight] / 2))}]
+  $buffer setLocation $x $y
+  $buffer setPlacementStatus PLACED
+  return $leaf
+}
+
 # pins back on the tree: on the nearest register's leaf, or the given levels above it
 foreach entry $macro_pins {
   lassign $entry iterm registers levels
   set net [nearest_leaf $iterm $registers]
   for {set level 0} {$level < $levels} {incr level} {
     set net [net_above $net]
+  }
+  if {$levels == 0 && [info exists cts(macro_buffer)]} {
+    set net [macro_leaf $iterm [net_above $net]]
+    $iterm connect $net
+    puts "cts: [[$iterm getInst] getName]/[[$iterm getMTerm] getName] on [$net getName], its own leaf beside a register's"
+    continue
   }
   $iterm connect $net
   puts "cts: [[$iterm getInst] getName]/[[$iterm getMTerm] getName] on [$net getName], $levels levels above a leaf"

@@ -47,6 +47,67 @@ proc serpentine {flops} {
   return $ordered
 }
 
+# cell that a flop's clock comes from before the tree, through any buffers
+proc clock_source {inst} {
+  set net [[$inst findITerm CLK] getNet]
+  while {$net ne "NULL"} {
+    set driver NULL
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver [$iterm getInst]
+      }
+    }
+    if {$driver eq "NULL"} {
+      return [$net getName]
+    }
+    if {![string match BUF* [[$driver getMaster] getName]]} {
+      return [$driver getName]
+    }
+    set net [[$driver findITerm A] getNet]
+  }
+  return ""
+}
+
+# flops behind one clock gate (or the free branch) run on together, each group in serpentine
+# order and the nearest group next: a link between branches needs hold buffers for their skew
+proc by_clock_source {ordered} {
+  if {![info exists ::scan(by_clock_gate)] || !$::scan(by_clock_gate)} {
+    return $ordered
+  }
+  set groups [dict create]
+  foreach inst $ordered {
+    dict lappend groups [clock_source $inst] $inst
+  }
+  set remaining [dict values $groups]
+  set result [lindex $remaining 0]
+  set remaining [lrange $remaining 1 end]
+  while {[llength $remaining] > 0} {
+    lassign [centre [lindex $result end]] x y
+    set best 0
+    set best_distance Inf
+    set best_reversed 0
+    for {set i 0} {$i < [llength $remaining]} {incr i} {
+      set group [lindex $remaining $i]
+      foreach reversed {0 1} end {0 end} {
+        lassign [centre [lindex $group $end]] gx gy
+        set distance [expr {abs($gx - $x) + abs($gy - $y)}]
+        if {$distance < $best_distance} {
+          set best $i
+          set best_distance $distance
+          set best_reversed $reversed
+        }
+      }
+    }
+    set group [lindex $remaining $best]
+    if {$best_reversed} {
+      set group [lreverse $group]
+    }
+    lappend result {*}$group
+    set remaining [lreplace $remaining $best $best]
+  }
+  return $result
+}
+
 # chains by domain, cut into strips of equal count, falling-edge flops first in each
 set chains {}
 set stitched 0
@@ -84,7 +145,7 @@ foreach clock $scan(domains) {
         lappend following $inst
       }
     }
-    set order [concat [serpentine $leading] [serpentine $following]]
+    set order [concat [by_clock_source [serpentine $leading]] [by_clock_source [serpentine $following]]]
 
     # the last flop drives scan_out, which must not be a synchronizer's first stage
     set end [expr {[llength $order] - 1}]

@@ -63,6 +63,9 @@ set scan(enable_port) scan_en
 set scan(sync_first_stage) {*.stage\[0\]*}
 set scan(band) 2.16
 set scan(buffer) BUFx2_ASAP7_75t_L
+# chains keep the flops of one clock gate together, since links between
+# branches of the tree took most of the shift-mode hold buffers
+set scan(by_clock_gate) 1
 
 # placement
 set place(density) 0.70
@@ -84,6 +87,9 @@ set cts(root_buffer) BUFx12_ASAP7_75t_SL
 set cts(wire_layer) M5
 set cts(max_skew) 40
 set cts(macro_clock_pins) {fakeram_256x64/clk}
+# the replay macro's 25 fF clock pin gets a leaf buffer of its own, as it
+# slowed the register leaf that it was hung on past the clock-pin slew limit
+set cts(macro_buffer) BUFx8_ASAP7_75t_SL
 
 # timing repair, in ps
 set repair(setup_margin) 10
