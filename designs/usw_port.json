@@ -100,7 +100,9 @@
    "+test=review",
    "+test=resets",
    "+test=resets_sweep",
-   "+test=protocol"
+   "+test=protocol",
+   "+test=replays",
+   "+test=full_buffers"
   ],
   "timescale": "1ns/1ps"
  },
