@@ -3,9 +3,43 @@ source [file join [file dirname [info script]] load.tcl]
 
 set_dont_use $place(dont_use)
 set_routing_layers -signal $route(signal_layers) -clock $route(clock_layers)
+
+# modes that the level names are timed beside the shift mode, a scene for each corner,
+# so that the hold repair and the wires routed again keep them met too
+if {[info exists eco(modes)]} {
+  read_sdc -mode shift $::env(SDC)
+  foreach mode $eco(modes) {
+    set_mode $mode
+    foreach corner $corners {
+      if {$corner eq "SS"} {
+        set libs [concat $::env(LIB_FILES) [env_list ADDITIONAL_LIBS]]
+      } else {
+        set libs [concat $::env(LIB_FILES_$corner) [env_list ADDITIONAL_LIBS_$corner]]
+      }
+      define_scene ${mode}_$corner -mode $mode -liberty $libs
+    }
+    read_sdc -mode $mode constraints/$level.$mode.sdc
+  }
+  set_mode shift
+}
+
+# slack of those modes, a line a corner
+proc report_modes {stage} {
+  if {![info exists ::eco(modes)]} {
+    return
+  }
+  set saved $::corners
+  foreach mode $::eco(modes) {
+    set ::corners [lmap corner $saved {string cat ${mode}_ $corner}]
+    report_corners ${stage}_$mode
+  }
+  set ::corners $saved
+}
+
 set rules $::env(PLATFORM_DIR)/rcx_patterns.rules
 extract_parasitics -ext_model_file $rules -for_timing
 report_corners eco_before
+report_modes eco_before
 
 # the stage is given the scan shift mode, which the repairs before routing never saw;
 # its setup misses are port budgets, so only hold is mended here
@@ -61,7 +95,11 @@ if {[sta::worst_slack_cmd min] >= 0} {
   puts "eco: [dict size $touched] nets routed again"
 
   global_route -end_incremental
-  detailed_route -output_drc [file rootname $::env(OUT_DB)].drc.rpt
+  set route_options {}
+  if {[info exists eco(route_iterations)]} {
+    set route_options [list -droute_end_iter $eco(route_iterations)]
+  }
+  detailed_route -output_drc [file rootname $::env(OUT_DB)].drc.rpt {*}$route_options
   check_antennas
   filler_placement $route(fill_cells)
   global_connect
@@ -69,6 +107,7 @@ if {[sta::worst_slack_cmd min] >= 0} {
 
   extract_parasitics -ext_model_file $rules -for_timing
   report_corners eco_after
+  report_modes eco_after
 }
 
 save_stage

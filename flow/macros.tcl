@@ -136,6 +136,13 @@ if {[info exists floorplan(partition_master)]} {
       set row_y [snap_step [expr {$y - [um $macros(partition_gap)] - $buffer_height}]]
     }
     set left [expr {round(($x + ($partition_width - $group_width) / 2.0) / $grid_x) * $grid_x}]
+
+    # the north row stands a share of the macro pitch east of the south row, so that
+    # no line across the band meets a buffer macro in both rows
+    if {$direction < 0 && [info exists macros(north_stagger)]} {
+      set shift [expr {round($macros(north_stagger) * ($buffer_width + $gap) / $grid_x) * $grid_x}]
+      set left [expr {min($left + $shift, $x + $partition_width - $group_width)}]
+    }
     set orients {MY R0 R0}
     set offsets [list 0 [expr {$buffer_width + $gap}] [expr {2 * ($buffer_width + $gap)}]]
     foreach inst [lsort -command {apply {{a b} {string compare [$a getName] [$b getName]}}} [dict get $buffers $index]] \
@@ -156,6 +163,22 @@ if {[info exists floorplan(partition_master)]} {
           set x0 [expr {$x1 - $keep}]
         }
         odb::dbBlockage_create $block $x0 [$box yMin] $x1 [$box yMax]
+      }
+
+      # no wire over the pin column on the layer above the pins: where a track of that
+      # layer lies on the column, the router drops vias onto the pins from it, and the
+      # stacked stubs of neighbouring pins short, so the pins are reached on their own layer
+      if {[info exists macros(pin_column)]} {
+        lassign $macros(pin_column) layer depth
+        set box [$inst getBBox]
+        if {$orient eq "MY"} {
+          set x1 [$box xMax]
+          set x0 [expr {$x1 - [um $depth]}]
+        } else {
+          set x0 [$box xMin]
+          set x1 [expr {$x0 + [um $depth]}]
+        }
+        odb::dbObstruction_create $block [$tech findLayer $layer] $x0 [$box yMin] $x1 [$box yMax]
       }
     }
   }

@@ -91,13 +91,19 @@ if {$floorplan(shape) eq "L"} {
     }
   }
   set depth $pins(notch_depth)
+  # the router counts the notch's edges as an obstruction, so a pin that touches one breaks
+  # its end-of-line spacing however it is wired: those pins stand back from the edge
+  set setback 0.0
+  if {[info exists pins(notch_setback)]} {
+    set setback $pins(notch_setback)
+  }
   set step [expr {$pins(notch_tracks) * $pitch}]
   set offset $pins(notch_offset)
   set width [expr {[[$tech findLayer $pins(horizontal_layer)] getWidth] / double($microns)}]
   foreach name [port_names $pins(notch_wall)] {
     set y [on_track [expr {$corner_y + $offset}] $pins(horizontal_layer) y]
     place_pin -pin_name $name -layer $pins(horizontal_layer) -pin_size [list $depth $width] \
-      -location [list [expr {$corner_x - $depth / 2}] $y]
+      -location [list [expr {$corner_x - $setback - $depth / 2}] $y]
     set offset [expr {$offset + $step}]
   }
   set offset $pins(notch_offset)
@@ -105,7 +111,7 @@ if {$floorplan(shape) eq "L"} {
   foreach name [port_names $pins(notch_ledge)] {
     set x [on_track [expr {$corner_x + $offset}] $pins(vertical_layer) x]
     place_pin -pin_name $name -layer $pins(vertical_layer) -pin_size [list $width $depth] \
-      -location [list $x [expr {$corner_y - $depth / 2}]]
+      -location [list $x [expr {$corner_y - $setback - $depth / 2}]]
     set offset [expr {$offset + $step}]
   }
 

@@ -34,6 +34,8 @@ set macros(partition_gap) 4.32
 set macros(guide_density) 0.5
 # the buffer macros' 211 pins sit on one edge within 33.6 um
 set macros(pin_keepout) 2.0
+# M5 kept off the pin column up to the macro's M4 obstruction, 0.1 um in
+set macros(pin_column) {M5 0.1}
 
 # pins
 set pins(vertical_layer) M5
@@ -46,6 +48,8 @@ set pins(notch_ledge) {s_axi_aw* s_axi_w* s_axi_b*}
 set pins(test) {scan_clk scan_en test_mode}
 set pins(east_test_ports) {3 4}
 set pins(notch_depth) 0.2
+# the router takes the notch for wide metal, which needs 0.072 um to a pin on M4 or M5
+set pins(notch_setback) 0.08
 
 # power grid
 set pdn(rails) {M1 M2}
@@ -75,6 +79,9 @@ set scan(enable_port) scan_en
 set scan(sync_first_stage) {*.stage\[0\]*}
 set scan(band) 2.16
 set scan(buffer) BUFx2_ASAP7_75t_L
+# chains keep the flops of one clock gate together, as in the partition, where
+# links between branches of the tree took most of the shift-mode hold buffers
+set scan(by_clock_gate) 1
 # the divider register is clocked ahead of the core_clk leaves, so it ends its
 # chain and its output goes only to scan_out, whose hold is budgeted at the pin
 set scan(chain_tail) {u_cfg_clock.u_cfg_div.divided*}
@@ -96,6 +103,9 @@ set cts(root_buffer) BUFx12_ASAP7_75t_SL
 set cts(wire_layer) M5
 set cts(max_skew) 40
 set cts(macro_clock_pins) {fakeregfile_128x64/wclk fakeregfile_128x64/rclk}
+# each memory clock pin (25 fF) gets a leaf buffer of its own: hung on a register
+# leaf, two to six of them slowed its registers' clock edge to 250 ps at TT
+set cts(macro_buffer) BUFx8_ASAP7_75t_SL
 # the divider clocked six buffer levels ahead of the leaves, just below the first
 # buffer of the tree, so that cfg_clk's own tree ends about where core_clk's does
 set cts(divider_taps) {{u_cfg_clock.u_cfg_div.divided* 6}}
@@ -116,6 +126,13 @@ set route(clock_layers) M4-M7
 # free, so the band between the partition rows keeps most of their tracks
 set route(adjustments) {{M2 0.5} {M3 0.4} {M4 0.1} {M5 0.2} {M6 0.05} {M7 0.2}}
 set route(fill_cells) {FILLER*_ASAP7_75t_L FILLER*_ASAP7_75t_SL FILLER*_ASAP7_75t_R}
+
+# shift-mode ECO
+# the functional mode is timed beside it, since the hold buffers and the routes
+# done again move its hold too
+set eco(modes) {func}
+# the ECO's routing stops after 12 rounds, since a few violations swap back and forth
+set eco(route_iterations) 12
 
 # layout stream, with macros that have no drawn view
 set gds(allow_empty) {fakeram* fakeregfile*}
