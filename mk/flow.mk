@@ -149,6 +149,7 @@ check-layout-$(1):
 	@test -n "$$($(1)_LAST_DB)" || { echo "check-layout-$(1): nothing laid out in $$($(1)_DIR)"; exit 1; }
 	@env $$($(1)_CHECK_ENV) PLATFORM_DIR=$$(PLATFORM_DIR) CHECK_DB=$$($(1)_LAST_DB) \
 		CLOCK_TREE_BUILT=$$(if $$(filter 2_% 3_%,$$(notdir $$($(1)_LAST_DB))),0,1) \
+		$$(if $$(filter 6_2_final.odb,$$(notdir $$($(1)_LAST_DB))),SPEF=$$($(1)_DIR)/6_2_final_SS.spef) \
 		$$(LAYOUT_COMMAND) scripts/check_layout.tcl
 
 .PHONY: synth-$(1) equiv-$(1) early-$(1) check-floorplan-$(1) check-layout-$(1)

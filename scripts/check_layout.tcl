@@ -150,7 +150,12 @@ if {[info exists ::env(ROUTER_VIOLATIONS)]} {
 }
 
 # setup at the slow corner, and hold once the clock tree is built
-if {$routed > 0} {
+# the final database has its own extraction, against which the router's estimate
+# read over 300 ps pessimistic at the top
+if {$routed > 0 && [info exists ::env(SPEF)]} {
+  read_spef $::env(SPEF)
+  puts "check_layout: parasitics from $::env(SPEF)"
+} elseif {$routed > 0} {
   estimate_parasitics -global_routing
 } else {
   estimate_parasitics -placement
