@@ -100,5 +100,51 @@ lookup_valid BETWEEN match, port 6 (control)           survives: needs a class-1
                                                        replay waits for the line; seed 1 does not reach it
 =====================================================  ===========================================
 
+Partition survivors
+-------------------
+
+The partition's own sign-off list first lacked the replays and full_buffers
+runs, and its whole sign-off at c28f250 passed mutants with 26 of 30 caught
+over all modules and 16 of 20 in control logic, leaving six survivors. The
+bench then got three checks: the registers run sends frames from every
+input to every DeviceID, once with the table as written and once with every
+entry valid and its port inverted; full_buffers measures the spacing of the
+idle AFC refresh in core cycles and again in test mode, where it must count
+scan_clk cycles; and replays ends with a phase in which NACs of TC1 arrive
+during TC0 replays that begin with a long frame. Each mutant was applied by
+hand to a copy of the RTL, and each new check was seen to fail on it.
+
+=====================================================  ===========================================
+survivor (partition)                                   result
+=====================================================  ===========================================
+DeviceID entry 121 value bit 1 stuck at 1              caught by registers (``port 2: unexpected frame``)
+core clock mux select stuck at functional clock        caught by full_buffers (``AFC of TC0 39 scan_clk
+                                                       cycles apart in test mode, 258 core cycles``)
+replay lookup register loaded every cycle              caught by replays (``nonzero pad byte 12 in a
+                                                       frame of 12 bytes``)
+length queue clear, write address bit 2                survives: leaves one entry uncleared, and every
+                                                       reader is gated by length_valid, whose count
+                                                       covers only entries written since the clear
+parser in_is_eof reset value                           survives: a false EOF right after the link reset
+                                                       only raises a stray-EOF error, which counts only
+                                                       while the link is up, and the link holds for 512
+                                                       cycles after that reset
+rst dropped from the transmitter's rst or link-down    survives: rst clears the link state at the first
+                                                       edge, so link-down resets the same registers one
+                                                       edge later, while only control beats are sent
+=====================================================  ===========================================
+
+With these checks the partition's mutants caught 29 of 30 over all modules
+(96.7%) and 18 of 20 in control logic, and the top's 27 of 30 and 16 of
+20, the same as before, in runs of ``signoff run --only
+lock,design,bench,coverage,mutants`` on each level. The top's survivor on
+port 6's replay lookup is the partition's third survivor above. The new
+replays phase reaches it on ports 0 to 5 with seed 1, but not on port 6,
+where the fixed phase between its receive and transmit clocks gave no hit
+in a copy of the bench that counted them. The bench took 62 s at the
+partition and 53 s at the top in those runs, under a load of over 20; the
+registers and replays runs simulate 9.4 us each, against 6.3 and 6.7 us
+before.
+
 The survivors' equivalence is a reading of the RTL, not a proof: sign-off
 did not try them, since the design is too large for its analysis.

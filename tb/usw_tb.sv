@@ -1070,10 +1070,14 @@ module tb;
     join
     index_routes();
 
-    // one frame to every device from a random input
+    // a frame from every input to every device, with the table as written and then with every entry valid
+    // and its port inverted, so that each bit of every copy is seen at both values
+    every_route();
     for (int d = 0; d < DEVICES; d++)
-      void'(send_device(traffic.range(0, PORTS - 1), traffic.chance(30), d, traffic.range(1, 64)));
-    drain_all();
+      write_route(d, 1, master_valid[d] ? master_port[d] ^ 7 : traffic.range(0, PORTS - 1));
+    index_routes();
+    #20;
+    every_route();
 
     // entries changed between frames take effect for the next frame
     for (int k = 0; k < 8; k++) begin
@@ -1086,6 +1090,12 @@ module tb;
       drain_all();
     end
     end_of_run();
+  endtask
+
+  task automatic every_route();
+    for (int d = 0; d < DEVICES; d++)
+      for (int p = 0; p < PORTS; p++) void'(send_device(p, traffic.chance(30), d, traffic.range(1, 8)));
+    drain_all();
   endtask
 
   // link errors from the far end, errors toward it, unknown devices and credit exhaustion

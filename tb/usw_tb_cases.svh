@@ -22,11 +22,37 @@
       #(traffic.range(120, 220));
     end
     stop_feeding();
+    drain_all();
+    cross_class_replays();
 
     foreach (nacs_before[p])
       if (links[p].nacs_sent - nacs_before[p] < 24)
         report_error($sformatf("port %0d refused only %0d frames", p, links[p].nacs_sent - nacs_before[p]));
     end_of_run();
+  endtask
+
+  // at every output, TC0 replays with TC1 NACs arriving during them, while two TC1 frames of two beats wait for
+  // their acknowledgement. Each replay starts with a long frame, which fills the transmit FIFO, so that the
+  // one-beat frames behind it wait for the line and a TC1 replay often becomes due while one of them waits.
+  // The TC0 frames are new to the far end, so their contents are checked.
+  task automatic cross_class_replays();
+    usw_tb_frame frames [$];
+    foreach (links[o]) begin
+      links[o].suppress_afc_until[1] = $realtime + 100000;
+      for (int k = 0; k < 2; k++) frames.push_back(send((o + 3) % PORTS, 1, o, traffic.range(9, 16)));
+    end
+    wait_delivered(frames, 1000, "TC1 frames held unacknowledged");
+    for (int round = 0; round < 6; round++) begin
+      frames.delete();
+      foreach (links[o]) begin
+        links[o].reject_next[0] = 1;
+        links[o].cross_nacs[0] = 6;
+        for (int k = 0; k < 12; k++)
+          frames.push_back(send((o + 3) % PORTS, 0, o, k == 0 ? traffic.range(200, 288) : traffic.range(1, 8)));
+      end
+      wait_delivered(frames, 2000, "TC0 frames replayed beside TC1 NACs");
+    end
+    foreach (links[o]) links[o].suppress_afc_until[1] = 0;
   endtask
 
   // every input buffer filled to its last units behind a held output, with frames of every
@@ -69,6 +95,10 @@
   task automatic test_full_buffers();
     int inits_seen [PORTS];
     int afcs_seen [PORTS];
+    int refresh_cycles [PORTS];
+    int afc_last_cycle [PORTS][CLASSES];
+    int afc_gap [PORTS][CLASSES];
+    int cycle = 0;
     bit init_driven = 0;
     usw_tb_link saved [PORTS];
     start_up();
@@ -89,7 +119,21 @@
     end
     drain_all(10000);
     check_credits();
-    check_counters();
+
+    // spacing of the idle link's AFC refresh in core cycles, to be met again in scan_clk cycles in test mode
+    foreach (links[p]) links[p].clear_afc_gaps();
+    fork
+      check_counters();
+      #(3 * AFC_REFRESH_CYCLES * core_period);
+    join
+    foreach (links[p]) begin
+      refresh_cycles[p] = 0;
+      for (int c = 0; c < CLASSES; c++)
+        if (links[p].afc_gap_min[c] > 0 && (refresh_cycles[p] == 0 || links[p].afc_gap_min[c] / core_period <
+                                            refresh_cycles[p]))
+          refresh_cycles[p] = int'(links[p].afc_gap_min[c] / core_period);
+      if (refresh_cycles[p] == 0) report_error($sformatf("port %0d sent no two AFC of one class while idle", p));
+    end
 
     // functional capture in test mode: every clock is scan_clk, so every port keeps sending AFC
     // refreshes and answers an INIT that restarts its link; the far-end models are detached first,
@@ -100,6 +144,10 @@
       rx_word[p] = pack_word(idle_beat(), idle_beat());
       inits_seen[p] = 0;
       afcs_seen[p] = 0;
+      for (int c = 0; c < CLASSES; c++) begin
+        afc_last_cycle[p][c] = -1;
+        afc_gap[p][c] = 0;
+      end
     end
     // the receive FIFOs fill in this mode, because the core no longer reads two words for each one written
     $assertoff;
@@ -109,12 +157,21 @@
       begin
         repeat (360) begin
           @(negedge scan_clk);
+          cycle++;
           for (int p = 0; p < PORTS; p++) begin
             beat_t beats [2];
             unpack_word(tx_data[p], tx_flag[p], beats[0], beats[1]);
             foreach (beats[b])
-              if (beats[b].flag == 8'h01 && beats[b].data[7:0] == SYM_AFC) afcs_seen[p]++;
-              else if (beats[b].flag == 8'h01 && beats[b].data[7:0] == SYM_INIT && init_driven) inits_seen[p]++;
+              if (beats[b].flag == 8'h01 && beats[b].data[7:0] == SYM_AFC) begin
+                int c = beats[b].data[8];
+                afcs_seen[p]++;
+                if (afc_last_cycle[p][c] >= 0 && cycle != afc_last_cycle[p][c] &&
+                    (afc_gap[p][c] == 0 || cycle - afc_last_cycle[p][c] < afc_gap[p][c]))
+                  afc_gap[p][c] = cycle - afc_last_cycle[p][c];
+                afc_last_cycle[p][c] = cycle;
+              end else if (beats[b].flag == 8'h01 && beats[b].data[7:0] == SYM_INIT && init_driven) begin
+                inits_seen[p]++;
+              end
           end
         end
       end
@@ -129,6 +186,17 @@
       if (afcs_seen[p] == 0) report_error($sformatf("port %0d sent no AFC in test mode", p));
       if (inits_seen[p] == 0) report_error($sformatf("port %0d did not answer INIT in test mode", p));
     end
+
+    // the partition's core logic counts scan_clk cycles in test mode, so its refresh keeps its spacing in cycles;
+    // the spacing varies by a few cycles, so only a spacing under half is judged
+    foreach (links[p])
+      for (int c = 0; c < CLASSES; c++) begin
+        $display("port %0d TC%0d: AFC every %0d scan_clk cycles in test mode, %0d core cycles before", p, c,
+                 afc_gap[p][c], refresh_cycles[p]);
+        if (afc_gap[p][c] > 0 && afc_gap[p][c] < refresh_cycles[p] / 2)
+          report_error($sformatf("port %0d: AFC of TC%0d %0d scan_clk cycles apart in test mode, %0d core cycles in use",
+                                 p, c, afc_gap[p][c], refresh_cycles[p]));
+      end
 
     // no clock edge reaches the far-end models before the run ends
     foreach (links[p]) links[p] = saved[p];

@@ -222,6 +222,10 @@ package usw_tb_pkg;
     bit [4:0] last_afc_acknowledged [CLASSES];
     int overrun_next [CLASSES];
     int up_answers;
+    int cross_nacs [CLASSES];
+    int cross_gap = 8;
+    realtime afc_last_at [CLASSES];
+    realtime afc_gap_min [CLASSES];
 
     // statistics
     int frames_sent;
@@ -302,9 +306,27 @@ package usw_tb_pkg;
         suppress_afc_until[c] = 0;
         refresh_suppress[c] = 0;
         overrun_next[c] = 0;
+        cross_nacs[c] = 0;
       end
       up_answers = 0;
+      clear_afc_gaps();
       clear_link();
+    endfunction
+
+    // shortest time between two AFC of one class, from the switch
+    function void clear_afc_gaps();
+      for (int c = 0; c < CLASSES; c++) begin
+        afc_last_at[c] = 0;
+        afc_gap_min[c] = 0;
+      end
+    endfunction
+
+    // the switch may fill a word with two copies of one AFC, which count once
+    function void note_afc(int c);
+      realtime gap = $realtime - afc_last_at[c];
+      if (gap == 0) return;
+      if (afc_last_at[c] > 0 && (afc_gap_min[c] == 0 || gap < afc_gap_min[c])) afc_gap_min[c] = gap;
+      afc_last_at[c] = $realtime;
     endfunction
 
     function string name();
@@ -723,6 +745,7 @@ package usw_tb_pkg;
           case (symbol)
             SYM_AFC: begin
               flow_check("AFC");
+              note_afc(beat.data[8]);
               if (beat.data[47:32] != 0 || beat.data[15:9] != 0 || beat.data[23:21] != 0)
                 report_error($sformatf("%s: AFC with nonzero reserved bits %h", name(), beat.data));
               receive_afc(beat.data[8], beat.data[20:16], beat.data[31:24]);
@@ -927,6 +950,16 @@ package usw_tb_pkg;
         nac_pending[c] = 1;
         nacs_sent++;
         control.push_back(control_beat(SYM_NAC, c, expected_sequence[c]));
+
+        // NACs of the other class at random spacing behind it, to land while the replay asked for is sent;
+        // each may or may not start a replay of its own
+        for (int k = 0; k < cross_nacs[c]; k++) begin
+          repeat (k == 0 ? random.range(3 * cross_gap, 5 * cross_gap) : random.range(cross_gap, 2 * cross_gap))
+            control.push_back(idle_beat());
+          control.push_back(control_beat(SYM_NAC, 1 - c, expected_sequence[1-c]));
+          model.add_count(port, COUNT_REPLAY, 0, 1);
+        end
+        cross_nacs[c] = 0;
         return;
       end
       nac_pending[c] = 0;
