@@ -261,6 +261,30 @@ The commit is the one at HEAD when the run started. The RTL was edited while the
      - 4118 (router, after the ECO)
      - 11263 (final, without fill)
      - as run 7 with 2 um kept free of cells in front of the buffer macros' pins
+   * - `port_final <port_final.rst>`_
+     - 2026-12-24
+     - 6e0ce32
+     - usw_port
+     - final, GDS, whole sign-off (PASS)
+     - +84.6 (sign-off, SS)
+     - 0
+     - +7.2 (sign-off, worst corner)
+     - not recorded
+     - 0 (router); sign-off drc passed
+     - 6953 (sign-off)
+     - frozen RTL; replay macro clock pin on its own leaf, chains grouped by clock gate
+   * - `top_route <top_route.rst>`_ 9
+     - 2026-12-24
+     - 6a551a4
+     - usw_top
+     - final, GDS, whole sign-off
+     - met (sign-off slack 36 of 36); +3.2 (flow, SS, extracted)
+     - 0
+     - +16.1 / +13.3 / +10.3 (flow, SS / TT / FF, extracted)
+     - 5475 (7716)
+     - 0 (router, after the ECO)
+     - 10573 (own check, FF netlist)
+     - frozen RTL, M5 off the pin columns, notch ports set back, memory clock pins on own leaves, ECO keeps functional hold
 
 Pictures of the placed levels from runs B and 2:
 
@@ -268,6 +292,6 @@ Pictures of the placed levels from runs B and 2:
 
 .. image:: usw_top_place.png
 
-Picture of the routed partition from run port_route:
+Picture of the routed partition from run port_final:
 
 .. image:: usw_port_route.png

@@ -3,6 +3,127 @@ Top routing and GDS
 
 The top was taken from its floorplan through the clock tree, global and detailed routing, fill, the shift-mode ECO and the final outputs (``make final-top LAYOUT_THREADS=8``). Both runs started from commit 85a7f7b with the flow changes below in the working tree, on the top's netlist synthesized at 14:51. Run 7 was laid out on the partition's views of 15:38. The partition was then rerun once more, and its views and stream were rewritten at 16:18, while run 7 was in detailed routing. Run 8 added a keep-out in front of the buffer macros' pins and started at 16:37 on the new views, in a build folder of its own (``make final-top BUILD=build/top-route/b8``, with the partition's folder linked in), because sign-off was reading run 7 from the usual one.
 
+Run 9, on the frozen RTL
+------------------------
+
+Run 9 is the top's layout on the frozen RTL and on the partition that
+passed its whole sign-off (``runs/port_final.rst``). It ran from commit
+6a551a4 with ``make final-top LAYOUT_THREADS=8`` in the usual build folder.
+Three trials on run 8's flow, on this RTL, led to its changes:
+
+- The router's violations at the buffer macros lay where it dropped vias
+  from M5 onto the M4 pin column, and the stubs of neighbouring pins
+  shorted. M5 is obstructed over each pin column (``macros(pin_column)``),
+  so the pins are reached on M4. The first trial then left 110 violations,
+  all between the notch ports and the notch edge, which the router takes
+  for wide metal and keeps 0.072 um from any shape. The notch ports stand
+  0.08 um back from the edge (``pins(notch_setback)``), and the next trial
+  left none there.
+- Each buffer macro's two clock pins (25 fF each) were hung on register
+  leaves, two to six to a leaf, which took their registers' clock pins to
+  250 ps of transition at TT. Each pin now gets a BUFx8 leaf of its own
+  (``cts(macro_buffer)``), as in the partition. A trial's own count read 5
+  of 13,853 clock pins over 60 ps at TT, against 445 in run 8.
+- The shift-mode ECO repaired only shift hold, and its buffers and
+  rerouted nets left functional hold at -25.2 ps at FF in the first trial.
+  The ECO now times the functional mode beside it (``eco(modes)``) and
+  stops its routing after 12 rounds.
+- The scan stitch keeps the flops of each clock gate together, which cut
+  the partition's shift-mode hold buffers by five in six. In the top the
+  tree's hold repair then inserted 4,117 buffers, against 7,056 and 9,361
+  in the trials, and global routing ended with 5,475 edges over the adjusted
+  capacity (7,716 tracks), against 6,791 and 7,614.
+
+================================================  ==========================  ==========================
+figure (flow's own report)                        run 8                       run 9
+================================================  ==========================  ==========================
+router violations, route / after the ECO          5,260 / 4,118               0 / 0
+hold buffers, tree / global route / ECO           8,781 / 6,898 / 2,438       4,117 / 6,921 / 1,269
+setup, func, SS / TT / FF                         -366.2 / -251.3 / -190.8 ps  +3.2 / +167.7 / +193.5 ps
+hold, func, SS / TT / FF                          +21.8 / +16.8 / +9.9 ps     +16.1 / +13.3 / +10.3 ps
+hold, shift, SS / TT / FF (ECO)                   +21.8 / +16.8 / +9.9 ps     +16.2 / +13.3 / +10.3 ps
+================================================  ==========================  ==========================
+
+The project's own checks on run 9 (``make checks``, log
+build/lead-checks-all.log) passed utilization and channels (10.368 um
+between neighbours, limit 10 um), SLVT share (4.5%), clock-pin transition
+(65.5 ps at SS, limit 80 ps), the scan shift through all 100 chains and the
+four-state reset check, and failed three:
+
+.. code-block:: text
+
+   check_timing: FAIL shift hold slack -413.2 ps at SS (2,230 endpoints; -303.5 at TT, -246.5 at FF)
+   check_clocks: FAIL core_clk (top) skew 360.0 ps over 60 ps
+   check_clocks: FAIL core_clk (both levels) skew 360.0 ps over 120 ps
+   check_cells: FAIL hold buffers take 9.55% of the standard-cell area, the budget is under 7%
+                out of partitions 6,197 buffers 4.99%, SRAM launch 3,256 2.52%, scan shift 1,563 1.05%
+
+The shift-mode hold misses end on functional data pins (``D``) of the
+top's registers, on paths out of the partitions. In the flat netlist the
+partitions' flops take scan_clk through their own scan_clk pin, ahead of the
+top's tree, and the top's flops take it after that tree, about 400 ps
+later. While scan_en is high the flops take their scan inputs, so these
+paths are not captured during shift, but a capture cycle on scan_clk would
+meet the same skew. The layout flow and the sign-off time the top on the
+partition's functional views, in which scan_clk does not reach the
+partition's registers, so neither sees these paths. Taking the partitions'
+test clock from the top's tree is the fix, not made.
+
+The core_clk skew of 360 ps counts the divider register, which is clocked
+six buffer levels above the leaves on purpose (125.8 ps). The other sinks
+of the top lie between 393.2 ps (a buffer macro's read clock) and 485.8 ps
+(registers of ``u_input_buffer4``), 92.6 ps apart, which still misses the
+60 ps budget.
+
+Run 9's whole sign-off (``signoff run signoff/usw_top.toml --record --out
+build/signoff-top``, from a clone at commit 9856d52 reading run 9's files,
+with the partition's passing run of ``runs/port_final.rst`` beside it) ran
+both modes at every corner:
+
+.. code-block:: text
+
+   PASS  lock, size, structure, design, equiv, crossings, rtl, parasitics, corners
+   PASS  bench        31 of 31 items passed
+   PASS  coverage     3 of 3 items passed   (lines 99.6%, branches 98.6%)
+   PASS  gatesim      22 of 22 items passed
+   PASS  slack        36 of 36 items passed
+   PASS  mutants      2 of 2 items passed
+   PASS  power        20 of 20 items passed
+   PASS  drc          3 of 3 items passed   (392 of the die's 1,960 windows)
+   FAIL  electrical   7 of 13 items passed
+           fail slew/func/SS: 61 pins over; worst _090655_/B2 0.4947 ns (at most 0.32)
+   ERROR placement    3 of 4 items passed
+           error legal: check_placement gave no verdict
+   FAIL  lvs          6 of 7 items passed
+           fail wells: 469 n-wells reach no tap (fill every row): 263.169,153.63 um, ...
+
+The slew misses are the same 61 pins at SS in both modes (30 at TT, 19 at
+FF). The open tool's ``check_placement`` stopped with ``vector::_M_range_check:
+__n (which is 670) >= this->size() (which is 399)``, as on run 8; the layout
+tool's own ``check_placement`` passes on the same database (``make
+check-layout-top``). The drc check did not judge 388,571 markers in 15 rules
+that the kit's stock blocks break as well.
+
+The wells lie in the rows between the buffer macros. Each such row ends in
+tap cells at the macros' halos, but the 2 um strips kept free of cells in
+front of the pins (``macros(pin_keepout)``) are placement blockages, so the
+fill stage left them empty, and the gap cut the well between them off from
+both taps (at x 255.748 to 257.748 um and 268.588 to 270.588 um beside
+``u_input_buffer2``, for example). The fill stage now removes those
+blockages before it places fill. Fill, the ECO and the final step were run
+again from run 9's routed database into a folder of their own (run 9b,
+build/top9b, the same commands as the flow's stages with new output
+paths); the ECO gave the same slack as run 9 and left no router violation.
+Sign-off's lvs and routing checks on run 9b (``signoff run
+build/top9b/usw_top.toml --only lvs,routing``, a copy of the configuration
+pointing at run 9b's files):
+
+.. code-block:: text
+
+   PASS  lvs          7 of 7 items passed
+         note: traced to their pins, and not checked inside: usw_port
+   PASS  routing      6 of 6 items passed
+
 Divider and scan chain
 ----------------------
 
