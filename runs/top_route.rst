@@ -90,6 +90,9 @@ both modes at every corner:
    PASS  mutants      2 of 2 items passed
    PASS  power        20 of 20 items passed
    PASS  drc          3 of 3 items passed   (392 of the die's 1,960 windows)
+   PASS  grid, macros, routing
+   FAIL  ir           1 of 2 items passed
+           fail drop/VDD: 1.4106 % (at most 1.4), 9.87 mV at u_input_buffer3.g_ram[1].u_ram.u_macro
    FAIL  electrical   7 of 13 items passed
            fail slew/func/SS: 61 pins over; worst _090655_/B2 0.4947 ns (at most 0.32)
    ERROR placement    3 of 4 items passed
@@ -97,8 +100,12 @@ both modes at every corner:
    FAIL  lvs          6 of 7 items passed
            fail wells: 469 n-wells reach no tap (fill every row): 263.169,153.63 um, ...
 
-The slew misses are the same 61 pins at SS in both modes (30 at TT, 19 at
-FF). The open tool's ``check_placement`` stopped with ``vector::_M_range_check:
+The run had not ended when this record was written: its timing audit of the
+shift mode at SS was still running after more than two hours, so clocks,
+constrained, exceptions, sdc, levels, goals and record have no verdict, and
+runs/signoff.csv holds no figures of the top. The slew misses are the same
+61 pins at SS in both modes (30 at TT, 19 at FF). The VDD drop misses its
+limit by 0.01% at one buffer macro. The open tool's ``check_placement`` stopped with ``vector::_M_range_check:
 __n (which is 670) >= this->size() (which is 399)``, as on run 8; the layout
 tool's own ``check_placement`` passes on the same database (``make
 check-layout-top``). The drc check did not judge 388,571 markers in 15 rules
