@@ -45,3 +45,8 @@ name = ["*"]
 modes = ["func", "shift"]
 driver = "BUFx4_ASAP7_75t_L"
 load_ff = 4.0
+
+# outline at RTL freeze: 100.224 x 116.100 um, the core at 64% utilization
+[[goal]]
+figure = "die_area_um2"
+max = 11640

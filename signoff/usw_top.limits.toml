@@ -73,11 +73,11 @@ modes = ["func", "shift"]
 driver = "BUFx4_ASAP7_75t_L"
 load_ff = 4.0
 
-# throughput and latency, from the testbench
+# throughput and latency, from the testbench's FIGURE lines
 [[goal]]
-figure = "bench_max_frame_cycles"
+figure = "bench_frame_cycles"
 max = 36
 
 [[goal]]
-figure = "bench_max_commit_cycles"
+figure = "bench_commit_cycles"
 max = 10
