@@ -52,6 +52,15 @@ if {$floorplan(shape) eq "rectangle"} {
     set rows [expr {round($core_height / $row_height)}]
     set tap_count [expr {$rows * (int($core_width / (2.0 * $macros(tap_distance))) + 3)}]
   }
+
+  # the outline frozen with the RTL stands, whatever the netlist's area
+  if {[info exists floorplan(core_size)]} {
+    puts [format "floorplan: core from the area would be %.3f x %.3f um, the frozen outline's is %s um" \
+      $core_width $core_height [join $floorplan(core_size) " x "]]
+    lassign $floorplan(core_size) core_width core_height
+    set rows [expr {round($core_height / $row_height)}]
+    set tap_count [expr {$rows * (int($core_width / (2.0 * $macros(tap_distance))) + 3)}]
+  }
   set margin $floorplan(core_margin)
   set die_width [expr {$core_width + 2 * $margin}]
   set die_height [expr {$core_height + 2 * $margin}]
@@ -93,6 +102,18 @@ if {$floorplan(shape) eq "L"} {
   set die_height [snap $die_height $floorplan(height_step)]
   set notch_x [snap [expr {(1 - $floorplan(notch_width)) * $die_width}] $floorplan(width_step)]
   set notch_y [snap [expr {(1 - $floorplan(notch_height)) * $die_height}] $row_height]
+
+  # the outline frozen with the RTL stands, whatever the netlist's area
+  if {[info exists floorplan(die_size)]} {
+    puts [format "floorplan: die from the areas would be %.3f x %.3f um less %.3f x %.3f um, the frozen outline's is %s um less %s um" \
+      $die_width $die_height [expr {$die_width - $notch_x}] [expr {$die_height - $notch_y}] \
+      [join $floorplan(die_size) " x "] [join $floorplan(notch_size) " x "]]
+    lassign $floorplan(die_size) die_width die_height
+    lassign $floorplan(notch_size) notch_width notch_height
+    set notch_x [expr {$die_width - $notch_width}]
+    set notch_y [expr {$die_height - $notch_height}]
+    set band [expr {$die_height - 2 * $leg}]
+  }
   puts [format "floorplan: die %.3f x %.3f um less a notch %.3f x %.3f um (%.3f W, %.3f H), band %.2f um" \
     $die_width $die_height [expr {$die_width - $notch_x}] [expr {$die_height - $notch_y}] \
     [expr {1 - $notch_x / $die_width}] [expr {1 - $notch_y / $die_height}] $band]

@@ -7,6 +7,8 @@ set floorplan(site) asap7sc7p5t
 set floorplan(core_margin) 1.08
 set floorplan(width_step) 0.432
 set floorplan(height_step) 0.54
+# outline at RTL freeze (run port_final): die 100.224 x 116.100 um
+set floorplan(core_size) {98.064 113.940}
 set floorplan(scan_twins) {
   DFFHQNx1 SDFHx1 DFFHQNx2 SDFHx2 DFFHQNx3 SDFHx3
   DFFLQNx1 SDFLx1 DFFLQNx2 SDFLx2 DFFLQNx3 SDFLx3
