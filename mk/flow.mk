@@ -81,7 +81,7 @@ port_MACRO_GDS =
 # the final step writes the netlist, the layout stream and one SPEF a corner
 FINAL_OUTPUTS = .v .gds _SS.spef _TT.spef _FF.spef
 
-# partition views, one session a corner, from the functional SDC read as a view
+# partition views, one session a corner, each holding the arcs of both modes
 VIEW_CORNERS = SS TT FF
 VIEW_LIB_FILES = $(foreach vt,LVT SLVT RVT SRAM,$(call corner_libs,$(vt),$(1)))
 
@@ -218,13 +218,13 @@ ABSTRACT_SOURCE = $(port_DIR)/$(lastword $(FINAL_STEPS)).odb
 
 $(PARTITION_VIEWS)/view.sdc: final-port
 	@mkdir -p $(PARTITION_VIEWS)
-	printf 'set timing_view 1\nset clock_tree_built 1\nsource constraints/usw_port.func.sdc\n' >$@
+	printf 'set clock_tree_built 1\nsource constraints/usw_port.view.sdc\n' >$@
 
 define view_rule
 abstract-port-$(1): $(PARTITION_VIEWS)/view.sdc
 	@$$(STAGE) --name abstract-port-$(1) --stamp $(PARTITION_VIEWS)/$(1).stamp --log $(port_DIR)/logs/abstract_$(1).log \
 		$$(foreach file,flow/abstract.tcl flow/load.tcl flow/settings/usw_port.tcl $$(LAYOUT_TOOL_FILES) \
-			$(PARTITION_VIEWS)/view.sdc constraints/usw_port.func.sdc $$(ABSTRACT_SOURCE),--input $$(file)) \
+			$(PARTITION_VIEWS)/view.sdc constraints/usw_port.view.sdc constraints/usw_port.func.sdc $$(ABSTRACT_SOURCE),--input $$(file)) \
 		--output $(PARTITION_VIEWS)/usw_port_$(1).lib --output $(PARTITION_VIEWS)/usw_port.lef \
 		-- env LEVEL=usw_port PLATFORM_DIR=$$(PLATFORM_DIR) THREADS=$$(LAYOUT_THREADS) \
 		TECH_LEF=$$(TECH_LEF) SC_LEF="$$(SC_LEF)" ADDITIONAL_LEFS="$$(port_MACRO_LEFS)" \
