@@ -110,7 +110,7 @@ check-cell-models:
 # a shift through every chain of the level's netlist, the partitions' chains included at the top
 check-scan-%: check-chains-% check-inputs-% check-cell-models
 	@printf '%s\n' $(CELL_MODELS) $(MACRO_MODELS) $(foreach level,$(call check_levels,$*),$(call check_netlist,$(level))) \
-		tests/scan/scan_tb.sv > $(call check_dir,$*)/scan_files.f
+		tests/cases/scan/scan_tb.sv > $(call check_dir,$*)/scan_files.f
 	@$(call SCAN_SIM_COMMAND,$(call check_dir,$*)/scan_files.f,$($*_TOP),$(call check_dir,$*)) \
 		> $(call check_dir,$*)/scan_shift.log 2>&1; \
 	status=$$?; grep -e '^scan_tb' -e 'passed,' -e 'ERROR' $(call check_dir,$*)/scan_shift.log; \
@@ -118,7 +118,7 @@ check-scan-%: check-chains-% check-inputs-% check-cell-models
 
 # no unknown output of the top after any reset, in the simulator's four-state mode
 XCHECK_DIR = $(CHECKS_DIR)/xcheck
-XCHECK_FILES = $(RTL_FILES) $(MACRO_MODELS) tb/usw_tb_cells.sv tests/xcheck/xcheck_tb.sv
+XCHECK_FILES = $(RTL_FILES) $(MACRO_MODELS) tb/usw_tb_cells.sv tests/cases/xcheck/xcheck_tb.sv
 
 # $(1) log, $(2) plusargs
 define run_xcheck
@@ -182,7 +182,7 @@ checks-selftest: check-inputs-top check-chains-top check-cell-models
 	mkdir -p $(SELFTEST_DIR)/shift; \
 	sed 's/^localparam int CHAIN_LENGTH \[SCAN_PAIRS\] = .{\([0-9]*\)/localparam int CHAIN_LENGTH [SCAN_PAIRS] = '"'"'{\1 + 1/' \
 		$(call check_dir,port)/scan_chains.svh > $(SELFTEST_DIR)/shift/scan_chains.svh; \
-	printf '%s\n' $(CELL_MODELS) $(MACRO_MODELS) $(call check_netlist,port) tests/scan/scan_tb.sv > $(SELFTEST_DIR)/shift/files.f; \
+	printf '%s\n' $(CELL_MODELS) $(MACRO_MODELS) $(call check_netlist,port) tests/cases/scan/scan_tb.sv > $(SELFTEST_DIR)/shift/files.f; \
 	$(call expect_failure,scan-shift,chains do not shift,$(call SCAN_SIM_COMMAND,$(SELFTEST_DIR)/shift/files.f,$(port_TOP),$(SELFTEST_DIR)/shift)); \
 	$(call expect_failure,xprop,outputs of usw_top are unknown,$(call run_xcheck,$(SELFTEST_DIR)/xprop_sim.log,+without_axi_reset)); \
 	exit $$status

@@ -2,9 +2,9 @@
 # unit benches of the router and the clock-crossing FIFOs, each in Verilator
 set -e
 here=$(cd "$(dirname "$0")" && pwd)
-rtl=$here/../../../rtl
+rtl=$here/../../../../rtl
 cells=$FLOW_HOME/platforms/asap7/verilog/stdcell/asap7sc7p5t_SEQ_RVT_TT_220101.v
-build=${BUILD:-$here/../../../build/unit/partition}
+build=${BUILD:-$here/../../../../build/unit/partition}
 mkdir -p "$build"
 options="--binary --timing -j 4 --timescale 1ps/1ps -Wno-SPECIFYIGN -Wno-fatal -v $cells"
 

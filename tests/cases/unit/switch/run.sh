@@ -1,7 +1,7 @@
 #!/bin/sh
 set -e
 
-root=$(cd "$(dirname "$0")/../../.." && pwd)
+root=$(cd "$(dirname "$0")/../../../.." && pwd)
 cells=${FLOW_HOME:-/opt/orfs/flow}/platforms/asap7/verilog/stdcell
 out=$root/build/switch/unit
 mkdir -p "$out"
@@ -16,7 +16,7 @@ verilator --binary --timing -j 4 --assert -Wno-fatal --timescale 1ns/1ps \
   "$root/rtl/usw_allocator.sv" \
   "$root/rtl/usw_input_buffer.sv" \
   "$root/rtl/usw_crossbar.sv" \
-  "$root/tests/unit/switch/tb_switch.sv" > "$out/build.log" 2>&1 || {
+  "$root/tests/cases/unit/switch/tb_switch.sv" > "$out/build.log" 2>&1 || {
   cat "$out/build.log"
   exit 1
 }

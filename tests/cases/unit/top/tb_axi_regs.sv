@@ -41,6 +41,7 @@ module tb_axi_regs;
   logic divider_held;
   logic [1:0] core_resets;
   logic axi_reset;
+  logic axi_outputs_held;
 
   logic                          core_request;
   logic                          core_request_probe;
@@ -110,12 +111,14 @@ module tb_axi_regs;
     .divider_held    (divider_held),
     .cfg_phase       (cfg_phase),
     .core_reset      (core_resets),
-    .axi_reset       (axi_reset)
+    .axi_reset       (axi_reset),
+    .axi_outputs_held (axi_outputs_held)
   );
 
   usw_axi_regs u_axi_regs (
     .clk                (cfg_clk),
     .axi_reset          (axi_reset),
+    .outputs_held       (axi_outputs_held),
     .test_mode          (test_mode),
     .s_axi_awaddr       (awaddr),
     .s_axi_awvalid      (awvalid),
