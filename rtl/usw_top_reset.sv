@@ -79,7 +79,8 @@ module usw_top_reset #(
 
   assign axi_outputs_held = outputs_held & ~test_mode;
 
+  // $past(1'b1) is low at the first edge, where no earlier value exists to compare
   a_outputs_held_on_cfg_edge: assert property (@(posedge clk) disable iff (divider_held)
-    outputs_held != $past(outputs_held) |-> $past(cfg_phase) || $past(divider_held));
+    $past(1'b1) && outputs_held != $past(outputs_held) |-> $past(cfg_phase) || $past(divider_held));
 
 endmodule
