@@ -70,11 +70,13 @@ check-util-%:
 	@$(call run_check,$(call check_dir,$*)/util.log,env CHECK_DB=$(call check_placed_db,$*) \
 		$(LAYOUT_COMMAND) scripts/check_util.tcl)
 
-# insertion delay and skew of every clock at every corner
+# insertion delay and skew of every clock at every corner, scan_clk in shift mode
 check-clocks-%: check-inputs-%
 	@status=0; \
 	$(foreach corner,$(CHECK_CORNERS),( $(call run_check,$(call check_dir,$*)/clocks_$(corner).log,env \
-		$(call check_netlist_env,$*,$(corner),func) $(LAYOUT_COMMAND) scripts/check_clocks.tcl) ) || status=1;) \
+		$(call check_netlist_env,$*,$(corner),func) $(LAYOUT_COMMAND) scripts/check_clocks.tcl) ) || status=1; \
+		( $(call run_check,$(call check_dir,$*)/clocks_shift_$(corner).log,env \
+		$(call check_netlist_env,$*,$(corner),shift) $(LAYOUT_COMMAND) scripts/check_clocks.tcl) ) || status=1;) \
 	exit $$status
 
 # SLVT share and hold buffers, at the corner where hold is repaired
@@ -154,6 +156,50 @@ elif grep -q -e '$(2)' $$log; then echo "checks-selftest: $(1) fails as it must:
 else echo "checks-selftest: $(1) failed without '$(2)', see $$log"; status=1; fi
 endef
 
+# one standard cell of a copy of a final database moved half a site off its grid,
+# or into the top's notch at the north-east corner of the die
+define move_cell_tcl
+read_db $::env(CHECK_DB)
+set block [ord::get_db_block]
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getType] eq "CORE" && [$inst getPlacementStatus] eq "PLACED"} {
+    break
+  }
+}
+lassign [$inst getLocation] x y
+if {$::env(MOVE) eq "off_site"} {
+  set site [[lindex [$block getRows] 0] getSite]
+  $inst setLocation [expr {$x + [$site getWidth] / 2}] $y
+} else {
+  set die [$block getDieArea]
+  set step [expr {5 * [$block getDbUnitsPerMicron]}]
+  $inst setLocation [expr {[$die xMax] - $step}] [expr {[$die yMax] - $step}]
+}
+puts "moved [$inst getName] from ($x, $y) to ([join [$inst getLocation] {, }])"
+write_db $::env(DB_OUT)
+endef
+
+placement_copy = $(SELFTEST_DIR)/$(top_TOP)_$(1).odb
+placement_check = env $(top_CHECK_ENV) PLATFORM_DIR=$(PLATFORM_DIR) CHECK_DB=$(1) CLOCK_TREE_BUILT=1 \
+	SPEF=$(top_DIR)/6_2_final_SS.spef $(LAYOUT_COMMAND) scripts/check_layout.tcl
+
+# the layout check on the two copies of the top's final database
+define placement_selftest
+printf '%s\n' "$$MOVE_CELL_TCL" > $(SELFTEST_DIR)/move_cell.tcl; \
+$(foreach move,off_site notch,env CHECK_DB=$(top_DIR)/6_2_final.odb MOVE=$(move) DB_OUT=$(call placement_copy,$(move)) \
+	$(LAYOUT_COMMAND) $(SELFTEST_DIR)/move_cell.tcl >$(SELFTEST_DIR)/$(top_TOP)_$(move).log 2>&1 || status=1;) \
+$(call expect_failure,placement-site,FAIL cells off their sites,$(call placement_check,$(call placement_copy,off_site))); \
+$(call expect_failure,placement-notch,lie in the notch,$(call placement_check,$(call placement_copy,notch)))
+endef
+
+checks-selftest checks-selftest-placement: export MOVE_CELL_TCL = $(value move_cell_tcl)
+
+checks-selftest-placement:
+	@mkdir -p $(SELFTEST_DIR)
+	@status=0; \
+	$(placement_selftest); \
+	exit $$status
+
 checks-selftest: check-inputs-top check-chains-top check-cell-models
 	@mkdir -p $(SELFTEST_DIR)
 	@status=0; \
@@ -185,6 +231,7 @@ checks-selftest: check-inputs-top check-chains-top check-cell-models
 	printf '%s\n' $(CELL_MODELS) $(MACRO_MODELS) $(call check_netlist,port) tests/cases/scan/scan_tb.sv > $(SELFTEST_DIR)/shift/files.f; \
 	$(call expect_failure,scan-shift,chains do not shift,$(call SCAN_SIM_COMMAND,$(SELFTEST_DIR)/shift/files.f,$(port_TOP),$(SELFTEST_DIR)/shift)); \
 	$(call expect_failure,xprop,outputs of usw_top are unknown,$(call run_xcheck,$(SELFTEST_DIR)/xprop_sim.log,+without_axi_reset)); \
+	$(placement_selftest); \
 	exit $$status
 
-.PHONY: check-chains-port check-chains-top check-cell-models check-xprop checks checks-selftest
+.PHONY: check-chains-port check-chains-top check-cell-models check-xprop checks checks-selftest checks-selftest-placement
