@@ -119,7 +119,62 @@ foreach inst [$block getInsts] {
   }
 }
 
+# the test clock gets a tree of its own to the blocks' test clock pins; the
+# tree builder traces clocks through the clock muxes whatever their select, so
+# the muxes' test inputs are taken off the net while the tree is built, and go
+# back on at its root, ahead of the tree that they feed
+set test_loads {}
+if {[info exists cts(test_clock)]} {
+  lassign $cts(test_clock) test_clock test_period
+  create_clock -name $test_clock -period $test_period [get_ports $test_clock]
+  set_clock_groups -physically_exclusive -group [get_clocks $test_clock] \
+    -group [delete_from_list [all_clocks] [get_clocks $test_clock]]
+  set test_net [[$block findBTerm $test_clock] getNet]
+
+  # placement repaired the port's net as data: its buffers go, so that the
+  # tree is built from the port
+  set pending [list $test_net]
+  set removed 0
+  while {[llength $pending] > 0} {
+    set pending [lassign $pending net]
+    foreach iterm [$net getITerms] {
+      set inst [$iterm getInst]
+      if {![$iterm isInputSignal] || ![string match BUF* [[$inst getMaster] getName]]} {
+        continue
+      }
+      set output [[$inst findITerm Y] getNet]
+      if {$output ne "NULL"} {
+        foreach load [$output getITerms] {
+          if {[$load getInst] ne $inst} {
+            $load disconnect
+            $load connect $test_net
+          }
+        }
+        odb::dbNet_destroy $output
+      }
+      odb::dbInst_destroy $inst
+      incr removed
+      lappend pending $test_net
+      break
+    }
+  }
+  puts "cts: $removed buffers taken off $test_clock"
+
+  foreach iterm [$test_net getITerms] {
+    if {[$iterm isInputSignal] && ![[[$iterm getInst] getMaster] isBlock]} {
+      lappend test_loads $iterm
+      $iterm disconnect
+    }
+  }
+  puts "cts: [llength $test_loads] loads of $test_clock other than blocks taken off for the tree"
+}
+
 clock_tree_synthesis -buf_list $cts(buffers) -root_buf $cts(root_buffer) -max_skew $cts(max_skew)
+
+foreach iterm $test_loads {
+  $iterm connect $test_net
+  puts "cts: [[$iterm getInst] getName]/[[$iterm getMTerm] getName] back on $test_clock at its root"
+}
 
 # a memory pin's load is that of a whole leaf of registers, so where the level names a
 # buffer for it the pin gets a leaf of its own, fed from the net above its neighbours' leaf
@@ -167,6 +222,295 @@ foreach entry $macro_pins {
 
 detailed_placement
 check_placement -verbose
+
+# block and memory clock pins balanced with the top's registers
+# the tree builder counts a block's insertion from its view, but its estimate
+# left the partitions' registers and the memories tens of ps away from the
+# top's registers; each such pin gets clock buffers in front of it until its
+# registers, at the pin's arrival plus the view's insertion, come within half
+# a buffer of the mean of the top's own registers
+
+# mean insertion of a block's clock pin, from the clock tree paths of its slow view at the given slew
+proc view_insertion {master pin_name slew} {
+  set file ""
+  foreach lib [env_list ADDITIONAL_LIBS] {
+    if {[string match "${master}_*" [file tail $lib]]} {
+      set file $lib
+    }
+  }
+  if {$file eq ""} {
+    return 0.0
+  }
+  set handle [open $file]
+  set text [read $handle]
+  close $handle
+  set templates {}
+  set found {}
+  set inside 0
+  foreach line [split $text "\n"] {
+    if {[regexp {lu_table_template\((\w+)\)} $line -> template]} {
+      set current_template $template
+    }
+    if {[info exists current_template] && [regexp {index_1\("([^"]+)"\)} $line -> index]} {
+      dict set templates $current_template [split $index ,]
+      unset current_template
+    }
+    if {[regexp {^\s*pin\("?([^")]+)"?\)} $line -> name]} {
+      set inside [expr {$name eq $pin_name}]
+    }
+    if {!$inside} {
+      continue
+    }
+    if {[regexp {timing_type : (min|max)_clock_tree_path} $line -> kind]} {
+      set path_kind $kind
+    }
+    if {[info exists path_kind] && [regexp {cell_rise\((\w+)\)} $line -> table]} {
+      set path_table $table
+    }
+    if {[info exists path_table] && [regexp {values\("([^"]+)"\)} $line -> values]} {
+      dict set found $path_kind [list [dict get $templates $path_table] [split $values ,]]
+      unset path_kind path_table
+    }
+  }
+  if {[dict size $found] != 2} {
+    puts "cts: no clock tree paths for $master/$pin_name in $file"
+    exit 1
+  }
+  set total 0.0
+  dict for {kind table} $found {
+    lassign $table index values
+    set value [lindex $values end]
+    for {set i 1} {$i < [llength $index]} {incr i} {
+      if {$slew <= [lindex $index $i]} {
+        set x0 [lindex $index [expr {$i - 1}]]
+        set x1 [lindex $index $i]
+        set y0 [lindex $values [expr {$i - 1}]]
+        set y1 [lindex $values $i]
+        set value [expr {$y0 + ($y1 - $y0) * (max($slew, $x0) - $x0) / ($x1 - $x0)}]
+        break
+      }
+    }
+    set total [expr {$total + $value}]
+  }
+  return [expr {$total / 2.0}]
+}
+
+# one clock buffer in front of a pin, just outside its instance on the pin's side
+proc buffer_pin {iterm} {
+  set master [[ord::get_db] findMaster $::cts(balance_buffer)]
+  set index [incr ::balance_buffers]
+  set buffer [odb::dbInst_create $::block $master clkbuf_balance_$index]
+  set net [odb::dbNet_create $::block clknet_balance_$index]
+  $net setSigType CLOCK
+  [$buffer findITerm A] connect [$iterm getNet]
+  $iterm disconnect
+  $iterm connect $net
+  [$buffer findITerm Y] connect $net
+
+  lassign [pin_location $iterm] x y
+  set box [[$iterm getInst] getBBox]
+  set gap [expr {2 * [$master getWidth]}]
+  set distances [list [expr {$x - [$box xMin]}] [expr {[$box xMax] - $x}] [expr {$y - [$box yMin]}] [expr {[$box yMax] - $y}]]
+  switch [lsearch -exact $distances [tcl::mathfunc::min {*}$distances]] {
+    0 { set x [expr {[$box xMin] - $gap - [$master getWidth]}] }
+    1 { set x [expr {[$box xMax] + $gap}] }
+    2 { set y [expr {[$box yMin] - $gap - [$master getHeight]}] }
+    3 { set y [expr {[$box yMax] + $gap}] }
+  }
+  set core [$::block getCoreArea]
+  set x [expr {max([$core xMin], min([$core xMax] - [$master getWidth], $x))}]
+  set y [expr {max([$core yMin], min([$core yMax] - [$master getHeight], $y))}]
+  $buffer setLocation $x $y
+  $buffer setPlacementStatus PLACED
+}
+
+# mean arrival of a list of clock pins
+proc group_mean {pins} {
+  set total 0.0
+  set count 0
+  foreach pin $pins {
+    set arrival [get_property $pin arrival_max_rise]
+    if {[string is double -strict $arrival]} {
+      set total [expr {$total + $arrival}]
+      incr count
+    }
+  }
+  return [expr {$count ? $total / $count : 0.0}]
+}
+
+# register clock pins of a clock, blocks and set-aside registers left out
+proc own_register_pins {clock skipped} {
+  set blocks {}
+  foreach lib [[ord::get_db] getLibs] {
+    foreach master [$lib getMasters] {
+      if {[$master isBlock]} {
+        lappend blocks [$master getName]
+      }
+    }
+  }
+  set found {}
+  foreach pin [all_registers -clock [get_clocks $clock] -clock_pins] {
+    set cell [get_cells -of_objects $pin]
+    if {[lsearch -exact $blocks [get_property $cell ref_name]] >= 0} {
+      continue
+    }
+    set name [string map {\\ ""} [get_full_name $cell]]
+    if {[lsearch -exact [lmap pattern $skipped {string match $pattern $name}] 1] < 0} {
+      lappend found $pin
+    }
+  }
+  return $found
+}
+
+# mean arrival of the level's own registers of a clock
+proc register_mean {clock skipped} {
+  return [group_mean [own_register_pins $clock $skipped]]
+}
+
+# the pins of one entry, by master or instance name, with their instances' insertion, as {iterm pin insertion}
+proc balance_pins {patterns} {
+  set found {}
+  foreach inst [$::block getInsts] {
+    set master [$inst getMaster]
+    foreach iterm [$inst getITerms] {
+      set pin_name [[$iterm getMTerm] getName]
+      set names [list [$master getName]/$pin_name [string map {\\ ""} [$inst getName]]/$pin_name]
+      if {[lsearch -exact [lmap pattern $patterns {expr {[string match $pattern [lindex $names 0]]
+          || [string match $pattern [lindex $names 1]]}}] 1] < 0 || [$iterm getNet] eq "NULL"} {
+        continue
+      }
+      set pin [get_pins -quiet "[get_full_name [get_cells [$inst getName]]]/$pin_name"]
+      set slew [get_property $pin slew_max_rise]
+      set insertion [expr {[$master isBlock] ? [view_insertion [$master getName] $pin_name $slew] : 0.0}]
+      lappend found [list $iterm $pin $insertion]
+    }
+  }
+  return $found
+}
+
+# trees behind the clock muxes aligned for the test clock
+# each functional clock's tree is balanced on its own, so in test mode, where
+# every mux passes the test clock, the trees' registers come at different times;
+# the mux inputs of the earlier trees get clock buffers until each tree's
+# registers, on average, come within half a buffer of the latest tree's
+
+if {[info exists cts(align)]} {
+  lassign $cts(align) test_clock test_value feeds
+  if {[llength [get_clocks -quiet $test_clock]] == 0} {
+    create_clock -name $test_clock -period 10000 [get_ports $test_clock]
+    set_clock_groups -physically_exclusive -group [get_clocks $test_clock] \
+      -group [delete_from_list [all_clocks] [get_clocks $test_clock]]
+  }
+  set_propagated_clock [all_clocks]
+  estimate_parasitics -placement
+  set groups {}
+  foreach feed $feeds {
+    lassign $feed feed_pin clock
+    dict set groups $feed_pin [own_register_pins $clock {}]
+  }
+  set_case_analysis $test_value [get_ports $cts(test_select)]
+  set_propagated_clock [all_clocks]
+  estimate_parasitics -placement
+  set latest [tcl::mathfunc::max {*}[lmap feed_pin [dict keys $groups] {group_mean [dict get $groups $feed_pin]}]]
+  foreach feed $feeds {
+    lassign $feed feed_pin clock
+    set entry [lindex [balance_pins [list $feed_pin]] 0]
+    set mean [group_mean [dict get $groups $feed_pin]]
+    set added 0
+    while {$latest - $mean > $cts(balance_step) / 2.0 && $added < $cts(balance_limit)} {
+      buffer_pin [lindex $entry 0]
+      incr added
+      estimate_parasitics -placement
+      set mean [group_mean [dict get $groups $feed_pin]]
+    }
+    puts [format "cts: %s registers at %.1f ps in test mode, the latest tree's at %.1f ps, %d buffers at %s" \
+      $clock $mean $latest $added $feed_pin]
+  }
+  set_case_analysis [expr {1 - $test_value}] [get_ports $cts(test_select)]
+  detailed_placement
+  check_placement -verbose
+}
+
+if {[info exists cts(balance)]} {
+  set skipped [lmap tap $cts(divider_taps) {lindex $tap 0}]
+  foreach entry $cts(balance) {
+    lassign $entry clock select_value pin_patterns feed_patterns
+    set_case_analysis $select_value [get_ports $cts(test_select)]
+    set_propagated_clock [all_clocks]
+    estimate_parasitics -placement
+    set target [register_mean $clock $skipped]
+    set balanced [balance_pins $pin_patterns]
+    puts [format "cts: %s registers of the top at %.1f ps on average" $clock $target]
+
+    # where the blocks' registers come later than the top's, the top's tree is
+    # held back at its feed pins (the clock muxes' inputs) instead
+    set latest [tcl::mathfunc::max {*}[lmap entry $balanced {expr {[get_property [lindex $entry 1] arrival_max_rise] + [lindex $entry 2]}}]]
+    set feeds [expr {$feed_patterns eq "" ? {} : [balance_pins $feed_patterns]}]
+    set added 0
+    while {[llength $feeds] > 0 && $latest - $target > $cts(balance_step) / 2.0 && $added < $cts(balance_limit) * [llength $feeds]} {
+      buffer_pin [lindex $feeds [expr {$added % [llength $feeds]}] 0]
+      incr added
+      estimate_parasitics -placement
+      set target [register_mean $clock $skipped]
+      set latest [tcl::mathfunc::max {*}[lmap entry $balanced {expr {[get_property [lindex $entry 1] arrival_max_rise] + [lindex $entry 2]}}]]
+    }
+    if {[llength $feeds] > 0} {
+      puts [format "cts: %s registers of the top at %.1f ps with %d buffers at the feed pins, the blocks' latest at %.1f ps" \
+        $clock $target $added $latest]
+    }
+
+    foreach entry $balanced {
+      lassign $entry iterm pin insertion
+      set arrival [expr {[get_property $pin arrival_max_rise] + $insertion}]
+      set added 0
+      while {$target - $arrival > $cts(balance_step) / 2.0 && $added < $cts(balance_limit)} {
+        buffer_pin $iterm
+        incr added
+        estimate_parasitics -placement
+        set arrival [expr {[get_property $pin arrival_max_rise] + $insertion}]
+      }
+      puts [format "cts: %s/%s at %.1f ps with %.1f ps inside, %d buffers added" \
+        [[$iterm getInst] getName] [[$iterm getMTerm] getName] [expr {$arrival - $insertion}] $insertion $added]
+    }
+  }
+  set_case_analysis 0 [get_ports $cts(test_select)]
+  detailed_placement
+  check_placement -verbose
+}
+
+# the test clock's nets keep their buffers
+# in the functional mode the test clock's nets are data to the repairs, which
+# rebuffered them after the tree and undid the balance (in a partition's test
+# mode the core tree's registers came 130 ps ahead of the receive tree's), so
+# every net and buffer from the port down to the blocks' pins and the muxes'
+# inputs stays as built
+proc hold_tree {net} {
+  set held 0
+  set pending [list $net]
+  while {[llength $pending] > 0} {
+    set pending [lassign $pending net]
+    $net setDoNotTouch 1
+    incr held
+    foreach iterm [$net getITerms] {
+      set inst [$iterm getInst]
+      if {[$iterm isInputSignal] && [string match BUF* [[$inst getMaster] getName]]} {
+        $inst setDoNotTouch 1
+        set output [[$inst findITerm Y] getNet]
+        if {$output ne "NULL"} {
+          lappend pending $output
+        }
+      }
+    }
+  }
+  return $held
+}
+foreach name {test_clock align} {
+  if {[info exists cts($name)]} {
+    set test_port [lindex $cts($name) 0]
+    puts "cts: [hold_tree [[$block findBTerm $test_port] getNet]] nets of $test_port held as built"
+    break
+  }
+}
 
 # tree at every corner, before repair
 set_propagated_clock [all_clocks]

@@ -92,6 +92,15 @@ set cts(macro_clock_pins) {fakeram_256x64/clk}
 # the replay macro's 25 fF clock pin gets a leaf buffer of its own, as it
 # slowed the register leaf that it was hung on past the clock-pin slew limit
 set cts(macro_buffer) BUFx8_ASAP7_75t_SL
+# in test mode scan_clk passes the core, receive and transmit muxes, whose
+# trees end at different times (the transmit tree about 90 ps ahead of the
+# receive tree at SS, run port_final), so the earlier trees' mux inputs are
+# held back until the three come together
+set cts(test_select) test_mode
+set cts(align) {scan_clk 1 {{u_core_clock.u_mux/A1 core_clk} {u_rx_clock.u_mux/A1 rx_clk} {u_tx_clock.u_mux/A1 tx_clk}}}
+set cts(balance_buffer) BUFx4_ASAP7_75t_SL
+set cts(balance_step) 20
+set cts(balance_limit) 12
 
 # timing repair, in ps
 set repair(setup_margin) 10
