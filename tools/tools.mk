@@ -1,5 +1,5 @@
 # synthesis
-SYNTH_THREADS = 4
+SYNTH_THREADS ?= 8
 SYNTH_EFFORT = 2
 SYNTH_COMMAND = gatesyn --run-record $(1).record tools/synth.tcl
 SYNTH_TOOL_FILES = tools/synth.tcl tools/tools.mk
@@ -14,7 +14,7 @@ EQUIV_COMMAND = eqcheck --config
 EQUIV_WALL_SECONDS = 1800
 
 # layout, placement and routing
-LAYOUT_THREADS ?= 4
+LAYOUT_THREADS ?= 8
 LAYOUT_COMMAND = laypnr -exit -no_init -no_splash -threads $(LAYOUT_THREADS)
 LAYOUT_TOOL_FILES = tools/tools.mk
 # router settings of its own, sourced by the top's global route
