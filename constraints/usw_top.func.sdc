@@ -25,9 +25,17 @@ if {[info exists ::clock_tree_built] && $::clock_tree_built} {
 
 # the clock muxes pass the functional clocks and the synchronized resets act
 set_case_analysis 0 [get_ports test_mode]
+# scan_clk, which the partitions take at pins of their own, is held low
+set_case_analysis 0 [get_ports scan_clk]
+
+# a timing view of the top is written with ::timing_view set and leaves out
+# the driving cell, which would count into every arc
+set timing_view [expr {[info exists ::timing_view] && $::timing_view}]
 
 # drivers and loads
-set_driving_cell -lib_cell BUFx4_ASAP7_75t_L -pin Y [all_inputs]
+if {!$timing_view} {
+    set_driving_cell -lib_cell BUFx4_ASAP7_75t_L -pin Y [all_inputs]
+}
 set_load 4 [all_outputs]
 
 # derates

@@ -15,15 +15,8 @@ if {[info exists ::clock_tree_built] && $::clock_tree_built} {
 set_case_analysis 1 [get_ports test_mode]
 # the chains shift on every scan_clk edge
 set_case_analysis 1 [get_ports scan_en]
-
-# with scan_en high every flop takes its scan input, and each chain stays
-# inside one clock domain, so a path between the register block (cfg_clk in
-# functional mode) and a core_clk register ends at a data input that the scan
-# mux ignores; hold buffers there would only slow the functional transfer
-set cfg_registers [get_cells {u_axi_regs.*}]
-set core_registers [delete_from_list [all_registers] $cfg_registers]
-set_false_path -hold -from $cfg_registers -to $core_registers
-set_false_path -hold -from $core_registers -to $cfg_registers
+# the functional clocks, which the partitions take at pins of their own, are held low
+set_case_analysis 0 [get_ports {core_clk p*_rx_clk p*_tx_clk}]
 
 # drivers and loads
 set_driving_cell -lib_cell BUFx4_ASAP7_75t_L -pin Y [all_inputs]
@@ -50,8 +43,9 @@ set_output_delay {*}$scan_outside -min 0 [get_ports {scan_out[*]}]
 
 # functional ports while shifting
 # they carry no test data, but every port is timed in every mode, so they get
-# the scan ports' budget
-set functional_inputs [delete_from_list [all_inputs] [get_ports {scan_clk scan_en test_mode scan_in[*] core_clk p*_rx_clk p*_tx_clk}]]
+# the scan ports' budget; the functional clock ports carry no clock here and
+# are bounded like the rest
+set functional_inputs [delete_from_list [all_inputs] [get_ports {scan_clk scan_en test_mode scan_in[*]}]]
 set functional_outputs [delete_from_list [all_outputs] [get_ports {scan_out[*]}]]
 set_input_delay {*}$scan_outside -max 4000 $functional_inputs
 set_input_delay {*}$scan_outside -min 0 $functional_inputs
