@@ -126,6 +126,8 @@ foreach inst [$block getInsts] {
 set test_loads {}
 if {[info exists cts(test_clock)]} {
   lassign $cts(test_clock) test_clock test_period
+  # the functional constraints hold the test clock low
+  unset_case_analysis [get_ports $test_clock]
   create_clock -name $test_clock -period $test_period [get_ports $test_clock]
   set_clock_groups -physically_exclusive -group [get_clocks $test_clock] \
     -group [delete_from_list [all_clocks] [get_clocks $test_clock]]
@@ -174,6 +176,28 @@ clock_tree_synthesis -buf_list $cts(buffers) -root_buf $cts(root_buffer) -max_sk
 foreach iterm $test_loads {
   $iterm connect $test_net
   puts "cts: [[$iterm getInst] getName]/[[$iterm getMTerm] getName] back on $test_clock at its root"
+}
+
+# the port drives one strong buffer beside it, which drives the tree's root and
+# the muxes, so that no long wire hangs on the port
+if {[llength $test_loads] > 0 && [info exists cts(test_port_buffer)]} {
+  set master [[ord::get_db] findMaster $cts(test_port_buffer)]
+  set buffer [odb::dbInst_create $block $master clkbuf_test_port]
+  set driven [odb::dbNet_create $block clknet_test_port]
+  $driven setSigType CLOCK
+  foreach iterm [$test_net getITerms] {
+    $iterm disconnect
+    $iterm connect $driven
+  }
+  [$buffer findITerm A] connect $test_net
+  [$buffer findITerm Y] connect $driven
+  set port_box [[$block findBTerm $test_clock] getBBox]
+  set core [$block getCoreArea]
+  set x [expr {max([$core xMin], min([$core xMax] - [$master getWidth], ([$port_box xMin] + [$port_box xMax]) / 2))}]
+  set y [expr {max([$core yMin], min([$core yMax] - [$master getHeight], ([$port_box yMin] + [$port_box yMax]) / 2))}]
+  $buffer setLocation $x $y
+  $buffer setPlacementStatus PLACED
+  puts "cts: $test_clock drives [$master getName] beside its port"
 }
 
 # a memory pin's load is that of a whole leaf of registers, so where the level names a
@@ -295,13 +319,16 @@ proc view_insertion {master pin_name slew} {
   return [expr {$total / 2.0}]
 }
 
-# one clock buffer in front of a pin, just outside its instance on the pin's side
+# one clock buffer in front of a pin, just outside its instance on the pin's side;
+# on a port's net, where the level asks for it, it stands at the port instead, so
+# that the port drives no long wire
 proc buffer_pin {iterm} {
   set master [[ord::get_db] findMaster $::cts(balance_buffer)]
   set index [incr ::balance_buffers]
   set buffer [odb::dbInst_create $::block $master clkbuf_balance_$index]
   set net [odb::dbNet_create $::block clknet_balance_$index]
   $net setSigType CLOCK
+  set ports [[$iterm getNet] getBTerms]
   [$buffer findITerm A] connect [$iterm getNet]
   $iterm disconnect
   $iterm connect $net
@@ -316,6 +343,11 @@ proc buffer_pin {iterm} {
     1 { set x [expr {[$box xMax] + $gap}] }
     2 { set y [expr {[$box yMin] - $gap - [$master getHeight]}] }
     3 { set y [expr {[$box yMax] + $gap}] }
+  }
+  if {[llength $ports] > 0 && [info exists ::cts(buffer_at_port)]} {
+    set port_box [[lindex $ports 0] getBBox]
+    set x [expr {([$port_box xMin] + [$port_box xMax]) / 2}]
+    set y [expr {([$port_box yMin] + [$port_box yMax]) / 2}]
   }
   set core [$::block getCoreArea]
   set x [expr {max([$core xMin], min([$core xMax] - [$master getWidth], $x))}]
@@ -407,6 +439,12 @@ if {[info exists cts(align)]} {
   foreach feed $feeds {
     lassign $feed feed_pin clock
     dict set groups $feed_pin [own_register_pins $clock {}]
+  }
+  # a clock generated behind a mux stops the test clock there, and is not wanted in test mode
+  foreach clock [all_clocks] {
+    if {[get_property $clock is_generated]} {
+      delete_generated_clock $clock
+    }
   }
   set_case_analysis $test_value [get_ports $cts(test_select)]
   set_propagated_clock [all_clocks]

@@ -41,10 +41,82 @@ extract_parasitics -ext_model_file $rules -for_timing
 report_corners eco_before
 report_modes eco_before
 
+# pins over their slew limit on the routed wires
+proc slew_violators {} {
+  sta::redirect_string_begin
+  report_check_types -max_slew -violators
+  set text [sta::redirect_string_end]
+  set found {}
+  foreach line [split $text "\n"] {
+    if {[regexp {^(\S+)\s+[-0-9.]+\s+[-0-9.]+\s+-[0-9.]+ \(VIOLATED\)} $line -> name] && [lsearch -exact $found $name] < 0} {
+      lappend found $name
+    }
+  }
+  return $found
+}
+
+# the driver of each net that routing took round congestion is sized up the
+# ladder of its own kind of buffer; a net driven by anything else, such as a
+# partition's output, gets a buffer after its driver
+proc mend_slew {} {
+  set mended [dict create]
+  foreach name [slew_violators] {
+    set pin [get_pins -quiet $name]
+    if {$pin eq ""} {
+      set pin [get_ports -quiet $name]
+    }
+    if {$pin eq ""} {
+      puts "eco: $name is neither a pin nor a port, left as it is"
+      continue
+    }
+    set net [get_nets -of_objects $pin]
+    set net_name [get_full_name $net]
+    set driver [lindex [get_pins -of_objects $net -filter "direction == output"] 0]
+    if {$driver eq ""} {
+      puts "eco: $net_name has no driving pin, left as it is"
+      continue
+    }
+    set cell [get_cells -of_objects $driver]
+    set master [get_property $cell ref_name]
+    if {[dict exists $mended [get_full_name $cell]]} {
+      continue
+    }
+    dict set mended [get_full_name $cell] 1
+    set db_net [$::block findNet $net_name]
+    set db_inst [$::block findInst [get_full_name $cell]]
+    if {($db_net ne "NULL" && [$db_net isDoNotTouch]) || ($db_inst ne "NULL" && [$db_inst isDoNotTouch])} {
+      puts "eco: $net_name is held as built, left as it is"
+      continue
+    }
+    set stronger ""
+    if {[regexp {^BUFx([0-9]+f?)_(ASAP7_75t_\w+)$} $master -> drive flavour]} {
+      set ladder {2 3 4 4f 5 6f 8 10 12 12f 16f 24}
+      foreach step [lrange $ladder [expr {[lsearch -exact $ladder $drive] + 2}] end] {
+        if {[llength [get_lib_cells -quiet */BUFx${step}_$flavour]] > 0} {
+          set stronger BUFx${step}_$flavour
+          break
+        }
+      }
+    }
+    if {$stronger ne ""} {
+      replace_cell [get_full_name $cell] $stronger
+      puts "eco: $net_name, driver [get_full_name $cell] $master to $stronger"
+    } else {
+      set index [incr ::slew_buffers]
+      insert_buffer -buffer_cell $::eco(slew_buffer) -net $net_name -buffer_name slew_eco_$index -net_name slew_eco_net_$index
+      puts "eco: $net_name, driver [get_full_name $driver] ($master), buffered after it"
+    }
+  }
+  return [dict size $mended]
+}
+
 # the stage is given the scan shift mode, which the repairs before routing never saw;
-# its setup misses are port budgets, so only hold is mended here
-if {[sta::worst_slack_cmd min] >= 0} {
-  puts "eco: hold met at every corner, nothing changed"
+# its setup misses are port budgets, so hold is mended here, and slew where routing
+# made wires longer than repair saw them
+set slew_count [sta::max_slew_violation_count]
+puts "eco: $slew_count pins over their slew limit"
+if {[sta::worst_slack_cmd min] >= 0 && ($slew_count == 0 || ![info exists eco(slew_buffer)])} {
+  puts "eco: hold met at every corner and no slew to mend, nothing changed"
 } else {
   # cells as they stand, to find what the repair touches
   set before [dict create]
@@ -54,6 +126,13 @@ if {[sta::worst_slack_cmd min] >= 0} {
 
   remove_fillers
   global_route -start_incremental
+  if {$slew_count > 0 && [info exists eco(slew_buffer)]} {
+    puts "eco: [mend_slew] nets mended for slew"
+  }
+  # the functional mode's setup, where the extraction reads it short
+  if {[info exists eco(setup_modes)]} {
+    repair_timing -setup -setup_margin 0
+  }
   repair_timing -hold -hold_margin $repair(hold_margin) -max_utilization $repair(max_utilization)
 
   # only new and resized cells move in legalisation

@@ -29,7 +29,7 @@ foreach pair $pdn(connects) {
 
 # macros and partitions reach the straps above their own top layer
 foreach grid $pdn(macro_grids) {
-  lassign $grid name pattern connects
+  lassign $grid name pattern connects stripes
   set masters {}
   foreach inst [$block getInsts] {
     set master [[$inst getMaster] getName]
@@ -41,6 +41,10 @@ foreach grid $pdn(macro_grids) {
     continue
   }
   define_pdn_grid -name $name -voltage_domains CORE -macro -cells $masters -halo [lrepeat 4 $pdn(macro_halo)]
+  foreach strap $stripes {
+    lassign $strap layer width spacing pitch offset
+    add_pdn_stripe -grid $name -layer $layer -width $width -spacing $spacing -pitch $pitch -offset $offset
+  }
   foreach pair $connects {
     connect_layers $name $pair
   }

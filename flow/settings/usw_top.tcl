@@ -13,6 +13,9 @@ set floorplan(edge) 5.0
 set floorplan(notch_width) 0.40
 set floorplan(notch_height) 0.45
 set floorplan(core_margin) 1.08
+# outline at RTL freeze (run top_route 9): the die less its north-east notch
+set floorplan(die_size) {552.960 345.600}
+set floorplan(notch_size) {221.184 155.520}
 set floorplan(centre_logic) {u_allocator.* u_crossbar.*}
 set floorplan(corner_logic) {u_axi_regs.* u_axi_core.* u_cfg_clock.* u_cfg_clock_mux.* u_core_clock_mux.*}
 set floorplan(scan_twins) {
@@ -66,7 +69,7 @@ set pdn(straps) {
 set pdn(connects) {{M1 M2} {M2 M5} {M5 M6} {M6 M7 0.078} {M7 M8} {M8 M9 0.114}}
 set pdn(pin_layers) M9
 set pdn(macro_grids) {
-  {memories fakeregfile* {{M4 M5}}}
+  {memories fakeregfile* {{M4 M5} {M5 M6}} {{M5 0.12 0.072 1.08 0.54}}}
   {partitions usw_port {{M6 M7 0.078}}}
 }
 set pdn(macro_halo) 1.0
@@ -109,6 +112,24 @@ set cts(macro_buffer) BUFx8_ASAP7_75t_SL
 # the divider clocked six buffer levels ahead of the leaves, just below the first
 # buffer of the tree, so that cfg_clk's own tree ends about where core_clk's does
 set cts(divider_taps) {{u_cfg_clock.u_cfg_div.divided* 6}}
+# scan_clk gets a tree of its own to the partitions' scan_clk pins, which the
+# top's registers meet behind the clock muxes
+set cts(test_clock) {scan_clk 10000}
+set cts(test_select) test_mode
+# clock pins balanced after the tree with the top's registers, by clock, with
+# the test select at the value that passes that clock; where the partitions'
+# registers come later, the clock muxes' test inputs are held back instead
+set cts(balance) {
+  {core_clk 0 {usw_port/core_clk fakeregfile_128x64/wclk fakeregfile_128x64/rclk}}
+  {scan_clk 1 {usw_port/scan_clk} {u_core_clock_mux.u_mux/A1 u_cfg_clock_mux.u_mux/A1}}
+}
+# in test mode the core and cfg trees' registers, behind their muxes, come together
+set cts(align) {scan_clk 1 {{u_core_clock_mux.u_mux/A1 core_clk} {u_cfg_clock_mux.u_mux/A1 cfg_clk}}}
+# the test clock's port drives one strong buffer beside it
+set cts(test_port_buffer) BUFx12_ASAP7_75t_SL
+set cts(balance_buffer) BUFx4_ASAP7_75t_SL
+set cts(balance_step) 20
+set cts(balance_limit) 12
 
 # timing repair, in ps
 set repair(setup_margin) 10
@@ -131,6 +152,8 @@ set route(fill_cells) {FILLER*_ASAP7_75t_L FILLER*_ASAP7_75t_SL FILLER*_ASAP7_75
 # the functional mode is timed beside it, since the hold buffers and the routes
 # done again move its hold too
 set eco(modes) {func}
+# nets over their slew limit after routing: drivers sized up, other drivers buffered
+set eco(slew_buffer) BUFx6f_ASAP7_75t_L
 # the ECO's routing stops after 12 rounds, since a few violations swap back and forth
 set eco(route_iterations) 12
 
