@@ -24,7 +24,7 @@ signoff:
 		$(MAKE) check-floorplan-$$level check-layout-$$level equiv-$$level || status=1; \
 	done; \
 	for top in $(foreach level,$(LEVELS),$($(level)_TOP)); do \
-		signoff run signoff/$$top.toml || status=1; \
+		signoff run signoff/$$top.toml --record || status=1; \
 	done; \
 	$(MAKE) checks checks-selftest || status=1; \
 	exit $$status
