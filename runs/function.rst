@@ -2,7 +2,8 @@ Testbench, coverage and mutants
 ===============================
 
 The top-level testbench runs eleven runs in Verilator as sign-off builds it.
-This record covers the runs of 2026-12-24 from commit 19a5c1d onwards.
+This record covers the runs of 2026-12-24 and 2026-12-25 from commit 19a5c1d
+onwards.
 
 Bench speed
 -----------
@@ -57,8 +58,9 @@ The sign-off run at commit 53ad931 (``signoff run signoff/usw_top.toml
 
 The 46 s were measured while two layout runs shared the machine. The
 partition's run of the same five checks passed bench, coverage and mutants
-too. The seven survivors are those of the table below that are marked as
-surviving, at the same lines.
+too. That run left seven survivors. The table below gives the state of each
+in the last run of the five checks (see Replay lookup on port 6), in which
+six survive.
 
 From commit 7730d16 the bench is built with the RTL's assertions, which
 were not evaluated before, and all eleven runs pass with them. To see the
@@ -91,13 +93,12 @@ reload_advance stuck at 1                              survives: only a table wr
 clock gate clock inverted, port 2 queue head           survives: a half-cycle shift, for timing analysis
 st_count constant bit 22, port 1                       survives: shows only for counter index 5 to 7,
                                                        which answer SLVERR
-stretch_tail reset constant                            survives: the reset window stays over two cfg_clk
-                                                       edges, which is all the specification asks
+stretch_tail reset constant                            caught by resets_sweep
 hold_count HOLD match (control)                        survives: HOLD is entered only with the count cleared
 rt_stored reset value (control)                        survives: read only with rt_done, loaded with it
 group_first reset value (control)                      survives: read only with group_any, loaded with it
-lookup_valid BETWEEN match, port 6 (control)           survives: needs a class-1 NAC while a class-0
-                                                       replay waits for the line; seed 1 does not reach it
+lookup_valid BETWEEN match, port 6 (control)           caught by replays (lookup sweep, ``port 6:
+                                                       unexpected frame TC0 of 8 bytes``)
 =====================================================  ===========================================
 
 Partition survivors
@@ -138,13 +139,115 @@ With these checks the partition's mutants caught 29 of 30 over all modules
 (96.7%) and 18 of 20 in control logic, and the top's 27 of 30 and 16 of
 20, the same as before, in runs of ``signoff run --only
 lock,design,bench,coverage,mutants`` on each level. The top's survivor on
-port 6's replay lookup is the partition's third survivor above. The new
-replays phase reaches it on ports 0 to 5 with seed 1, but not on port 6,
-where the fixed phase between its receive and transmit clocks gave no hit
-in a copy of the bench that counted them. The bench took 62 s at the
-partition and 53 s at the top in those runs, under a load of over 20; the
+port 6's replay lookup is the partition's third survivor above, and the
+new replays phase did not reach it there. The bench took 62 s at the
+partition and 53 s at the top in those runs, under a load of over 20. The
 registers and replays runs simulate 9.4 us each, against 6.3 and 6.7 us
 before.
+
+Replay lookup on port 6
+-----------------------
+
+Mutant 103 holds the BETWEEN case match at 1 in the logic of the replay
+table's ``lookup_valid`` in ``u_port6``, so the lookup register is loaded
+again while a replay's SOF waits for the line. It shows only where a TC1
+replay becomes live in the core cycle before such a wait, because the
+register then takes the TC1 entry for the waiting TC0 frame. The waits keep
+step with ``tx_clk``, and a NAC lands in the core cycle that ``rx_clk`` gives
+it, so the phase between the two clocks, which a run keeps, decides whether
+a NAC can ever hit. A copy of the bench with a monitor bound into
+``usw_link_tx`` counted these loads with seed 1. It found 4, 7, 4, 8 and 1
+on ports 0, 1, 2, 4 and 5, and none on ports 3, 6 and 7.
+
+The replays run now ends with a sweep on port 6, fed from input 1. One TC1
+frame of 8 bytes is held unacknowledged. Each of 16 rounds moves port 6's
+``rx_clk`` on by a sixteenth of a period and sends a 288-byte TC0 frame and
+14 frames of 1 to 7 bytes. The far end refuses the long frame and sends its
+NAC 48 beats later, once the switch has sent every frame. Seven TC1 NACs
+follow, 24 beats after it and then every 11 beats. The TC0 frames of one
+beat make every second SOF of the replay wait, and the TC1 frame's length
+makes a lookup of the wrong class show as a frame of the wrong length. The
+phase step is taken in low phases stretched by a tenth of the period at
+most, so the duty cycle stays within the 40% to 60% that the receive
+registers need. The far end counts a TC1 replay that starts right behind a
+replayed TC0 frame whose replay has more frames to go, and the run fails
+unless every round sees one. With seed 1, port 6 saw 96 in 16 of 16 rounds.
+A copy that sent no TC1 NACs failed that check (``in only 0 of 16 clock
+steps``).
+
+The monitor counted these loads of a wrong entry while an SOF waits, over
+the whole replays run. The last row comes from a copy of the bench with the
+sweep alone, moved to each output in turn and fed from the input three
+ports on (input 1 for port 6), which gives 32 pairs of clock phases.
+
+===================================================  =========  ===================
+bench, seed                                          output     loads
+===================================================  =========  ===================
+before (bench of 0aca983), seed 1                    port 6     0
+after, seed 1                                        port 6     15
+after, seeds 1 to 16                                 port 6     7 to 17
+sweep on each output, seeds 1 to 4                   each       5 to 16, 360 in all
+===================================================  =========  ===================
+
+The mutant was applied by hand to a copy of the RTL outside the
+repository, with the lookup register loaded in every cycle in port 6 alone.
+The bench was also built, as sign-off builds it, against the mutated
+netlist that an earlier sign-off run of the top made from the same RTL
+(assertions aside), and run with ``+signoff_mutant=103``.
+
+=========================================  ==========================================================
+design and simulator                       replays run
+=========================================  ==========================================================
+RTL, Verilator (``make bench``)            passes, 16885.2 ns, and so do the other ten runs
+RTL, four-state simulator                  passes, 16839.3 ns
+hand mutant, Verilator                     fails at 11540.1 ns, ``port 6: unexpected frame TC0 of
+                                           8 bytes``
+hand mutant, four-state simulator          fails at 11972.3 ns with the same message, 149 errors
+sign-off mutant 103, Verilator             fails at 11540.1 ns with the same message
+sign-off netlist, no mutant, Verilator     passes, 16885.2 ns
+=========================================  ==========================================================
+
+The sweep adds 7.5 us to the replays run, which simulates 16.9 us. Builds of
+the bench before and after with Verilator's C++ at -O1, run side by side
+under a load of 12 to 15, took 4.2 s and 7.6 s for the replays run, and
+43.7 s and 47.7 s for the eleven runs. The other ten runs end at the same
+simulated times as before.
+
+The run ``signoff run signoff/usw_top.toml --only
+lock,design,bench,coverage,mutants`` was made on HEAD e655324 with the
+working tree's ``tb/usw_tb.sv``, ``tb/usw_tb_cases.svh`` and
+``tb/usw_tb_pkg.sv`` (this change). The tree also held edits of others in
+``doc/integration.rst``, ``doc/interface.rst``, ``doc/specification.rst``,
+``flow/settings/usw_top.tcl`` and ``runs/signoff.csv``, and the new files
+``doc/handoff_tables.rst``, ``runs/port_closure.rst`` and
+``runs/top_closure.rst``.
+
+.. code-block:: text
+
+   PASS  lock         2 of 2 items passed, 0 s
+   PASS  design       14 of 14 items passed, 87 s
+   PASS  bench        31 of 31 items passed, 1101 s
+         note: the runs took 56 s in all; over 40 s makes gatesim and mutants slow
+   PASS  coverage     3 of 3 items passed, 1117 s
+   PASS  mutants      2 of 2 items passed, 2862 s
+   figures: bench_line_share_pct=89.1 bench_frame_cycles=36 bench_commit_cycles=9
+
+=======================================  ==============  ==============
+top mutants                              run above       this run
+=======================================  ==============  ==============
+over all modules                         27 of 30        27 of 30 (90%)
+in control logic                         16 of 20        17 of 20 (85%)
+survivors                                7               6
+=======================================  ==============  ==============
+
+Mutant 103 is now caught by the replays run. The survivors are numbers 12,
+15 and 18 over all modules and 96, 97 and 101 in control logic, the six
+marked as surviving in the table above. In that run
+the replays run took 12.5 s of the bench's 56 s, under a load of about 15.
+The partition's sign-off was not run again with this bench, nor was gatesim
+at either level. The sweep runs on port 6 alone, so a mutant of the lookup
+drawn on port 3 or 7 would still rest on the random phases of the replays
+run, which did not reach it there with seed 1.
 
 The survivors' equivalence is a reading of the RTL, not a proof: sign-off
 did not try them, since the design is too large for its analysis.

@@ -43,6 +43,7 @@ module tb;
   logic tx_rst_n [PORTS];
   realtime rx_period [PORTS];
   realtime tx_period [PORTS];
+  realtime rx_slip [PORTS];
 
   // RMMI
   logic [143:0] rx_word [PORTS];
@@ -205,9 +206,22 @@ module tb;
       if (!$value$plusargs("seed=%d", clock_seed)) clock_seed = 1;
       clock_random = new(clock_seed * 97 + n);
       rx_period[n] = PHY_PERIOD_NS * (1.0 + clock_random.range(-100, 100) * 1.0e-6);
+      rx_slip[n] = 0;
       rx_clk[n] = 0;
       #(clock_random.range(1, 3400) * 1.0e-3);
-      forever #(rx_period[n] / 2) rx_clk[n] = ~rx_clk[n];
+      forever begin
+        realtime stretch;
+        #(rx_period[n] / 2) rx_clk[n] = 1;
+        #(rx_period[n] / 2) rx_clk[n] = 0;
+
+        // a phase step is taken in low phases stretched by a tenth of the period at most, which keeps the duty
+        // cycle within 40% to 60%
+        if (rx_slip[n] > 0) begin
+          stretch = rx_slip[n] < rx_period[n] / 10 ? rx_slip[n] : rx_period[n] / 10;
+          rx_slip[n] -= stretch;
+          #(stretch);
+        end
+      end
     end
 
     initial begin

@@ -24,6 +24,7 @@
     stop_feeding();
     drain_all();
     cross_class_replays();
+    replay_lookup_sweep(6, 1);
 
     foreach (nacs_before[p])
       if (links[p].nacs_sent - nacs_before[p] < 24)
@@ -53,6 +54,50 @@
       wait_delivered(frames, 2000, "TC0 frames replayed beside TC1 NACs");
     end
     foreach (links[o]) links[o].suppress_afc_until[1] = 0;
+  endtask
+
+  // the replay table's lookup register is loaded when a replay starts, and read when its SOF goes out. At one
+  // output, TC1 NACs land while TC0 frames of one beat are replayed behind a long one, so that every second SOF
+  // waits for the line, and the TC1 frame's 8 bytes show a lookup of the wrong class as a frame of the wrong length.
+  // The core cycle in which a NAC lands against those waits follows the phase between the far end's clock (rx_clk
+  // here) and tx_clk, which a run keeps, so each round moves rx_clk on by a sixteenth of a period.
+  localparam int LOOKUP_STEPS = 16;
+  localparam int LOOKUP_FRAMES = 14;
+
+  task automatic replay_lookup_sweep(int output_port, int source);
+    usw_tb_frame frames [$];
+    usw_tb_link link = links[output_port];
+    int cut_in_before = link.replays_cut_in;
+    int cut_in_steps = 0;
+    realtime start = $realtime;
+
+    // one TC1 frame held unacknowledged, the frames before it acknowledged
+    while (link.acknowledged_sent[1] != link.last_accepted[1] && $realtime - start < 1000) #10;
+    link.suppress_afc_until[1] = $realtime + 100000;
+    frames.push_back(send(source, 1, output_port, 8));
+    wait_delivered(frames, 1000, "TC1 frame held unacknowledged");
+
+    // the NAC of the long frame waits until the switch has sent every frame, so that the whole replay is backed up,
+    // and the first TC1 NAC lands about when the long frame's replay ends
+    for (int step = 0; step < LOOKUP_STEPS; step++) begin
+      int cut_in = link.replays_cut_in;
+      rx_slip[output_port] = rx_period[output_port] / LOOKUP_STEPS;
+      frames.delete();
+      link.reject_next[0] = 1;
+      link.nac_delay = 3 * LOOKUP_FRAMES + 6;
+      link.cross_spacing = '{23, 10, 10, 10, 10, 10, 10};
+      frames.push_back(send(source, 0, output_port, MAX_FRAME_BYTES));
+      repeat (LOOKUP_FRAMES) frames.push_back(send(source, 0, output_port, traffic.range(1, 7)));
+      wait_delivered(frames, 2000, "TC0 frames replayed beside TC1 NACs");
+      if (link.replays_cut_in > cut_in) cut_in_steps++;
+    end
+    link.suppress_afc_until[1] = 0;
+
+    $display("port %0d: %0d TC1 replays cut into TC0 replays, in %0d of %0d clock steps", output_port,
+             link.replays_cut_in - cut_in_before, cut_in_steps, LOOKUP_STEPS);
+    if (cut_in_steps < LOOKUP_STEPS)
+      report_error($sformatf("port %0d: TC1 replays cut into TC0 replays in only %0d of %0d clock steps", output_port,
+                             cut_in_steps, LOOKUP_STEPS));
   endtask
 
   // every input buffer filled to its last units behind a held output, with frames of every

@@ -224,8 +224,14 @@ package usw_tb_pkg;
     int up_answers;
     int cross_nacs [CLASSES];
     int cross_gap = 8;
+    int nac_delay;
+    int cross_spacing [$];
     realtime afc_last_at [CLASSES];
     realtime afc_gap_min [CLASSES];
+
+    // the last frame taken from the line
+    int line_class;
+    bit line_replayed;
 
     // statistics
     int frames_sent;
@@ -242,6 +248,7 @@ package usw_tb_pkg;
     int nacs_sent;
     int afcs_seen;
     int replays_seen;
+    int replays_cut_in;
     int duplicates_seen;
     int inits_seen;
     realtime latency_max;
@@ -292,6 +299,7 @@ package usw_tb_pkg;
       nacs_sent = 0;
       afcs_seen = 0;
       replays_seen = 0;
+      replays_cut_in = 0;
       duplicates_seen = 0;
       inits_seen = 0;
       latency_max = 0;
@@ -309,6 +317,7 @@ package usw_tb_pkg;
         cross_nacs[c] = 0;
       end
       up_answers = 0;
+      nac_delay = 0;
       clear_afc_gaps();
       clear_link();
     endfunction
@@ -345,6 +354,8 @@ package usw_tb_pkg;
       drain.delete();
       refresh_count = 0;
       switch_up = 0;
+      line_class = -1;
+      line_replayed = 0;
       for (int c = 0; c < CLASSES; c++) begin
         foreach (unacked[c][k]) model.frame_uncertain(unacked[c][k]);
         unacked[c].delete();
@@ -900,6 +911,7 @@ package usw_tb_pkg;
       byte unsigned data [];
       usw_ref_frame frame;
       int distance;
+      bit replayed;
       if (eof.data[47:24] != 0) report_error($sformatf("%s: EOF with nonzero reserved bytes %h", name(), eof.data));
       if (length < 1 || length > MAX_FRAME_BYTES || count != (length + 7) / 8) begin
         report_error($sformatf("%s: frame of %0d data beats says %0d bytes", name(), count, length));
@@ -919,9 +931,13 @@ package usw_tb_pkg;
       if (!far_end_up()) return;
 
       // a replay starts where the sequence steps back; later frames of it may count too
+      replayed = received_any[c] && 5'(highest_received[c] - sequence_number) < WINDOW;
       if (received_any[c] && sequence_number != 5'(last_received[c] + 1)) begin
         replays_seen++;
         model.add_count(port, COUNT_REPLAY, 1, 1);
+
+        // right behind a replayed frame of the other class whose replay has more frames to go
+        if (line_class == 1 - c && line_replayed && last_received[1-c] != highest_received[1-c]) replays_cut_in++;
       end else if (received_any[c] && 5'(sequence_number - highest_received[c] - 1) >= WINDOW) begin
         model.add_count(port, COUNT_REPLAY, 0, 1);
       end
@@ -929,6 +945,8 @@ package usw_tb_pkg;
         highest_received[c] = sequence_number;
       last_received[c] = sequence_number;
       received_any[c] = 1;
+      line_class = c;
+      line_replayed = replayed;
 
       distance = int'(5'(sequence_number - expected_sequence[c]));
       if (distance >= WINDOW) begin
@@ -949,17 +967,24 @@ package usw_tb_pkg;
         reject_next[c]--;
         nac_pending[c] = 1;
         nacs_sent++;
+        repeat (nac_delay) control.push_back(idle_beat());
         control.push_back(control_beat(SYM_NAC, c, expected_sequence[c]));
+        nac_delay = 0;
 
-        // NACs of the other class at random spacing behind it, to land while the replay asked for is sent;
-        // each may or may not start a replay of its own
+        // NACs of the other class behind it, to land while the replay asked for is sent, at the spacing given or
+        // else at random; each may or may not start a replay of its own
+        if (cross_spacing.size() > 0) cross_nacs[c] = cross_spacing.size();
         for (int k = 0; k < cross_nacs[c]; k++) begin
-          repeat (k == 0 ? random.range(3 * cross_gap, 5 * cross_gap) : random.range(cross_gap, 2 * cross_gap))
-            control.push_back(idle_beat());
+          if (k < cross_spacing.size())
+            repeat (cross_spacing[k]) control.push_back(idle_beat());
+          else
+            repeat (k == 0 ? random.range(3 * cross_gap, 5 * cross_gap) : random.range(cross_gap, 2 * cross_gap))
+              control.push_back(idle_beat());
           control.push_back(control_beat(SYM_NAC, 1 - c, expected_sequence[1-c]));
           model.add_count(port, COUNT_REPLAY, 0, 1);
         end
         cross_nacs[c] = 0;
+        cross_spacing.delete();
         return;
       end
       nac_pending[c] = 0;
