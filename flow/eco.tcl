@@ -88,6 +88,11 @@ proc mend_slew {} {
       puts "eco: $net_name is held as built, left as it is"
       continue
     }
+    # the trees are left as built: a resized tree buffer moves the skew that hold repair closed
+    if {$db_net ne "NULL" && [$db_net getSigType] eq "CLOCK"} {
+      puts "eco: $net_name is a clock net, left as it is"
+      continue
+    }
     set stronger ""
     if {[regexp {^BUFx([0-9]+f?)_(ASAP7_75t_\w+)$} $master -> drive flavour]} {
       set ladder {2 3 4 4f 5 6f 8 10 12 12f 16f 24}
@@ -129,11 +134,12 @@ if {[sta::worst_slack_cmd min] >= 0 && ($slew_count == 0 || ![info exists eco(sl
   if {$slew_count > 0 && [info exists eco(slew_buffer)]} {
     puts "eco: [mend_slew] nets mended for slew"
   }
-  # the functional mode's setup, where the extraction reads it short
-  if {[info exists eco(setup_modes)]} {
-    repair_timing -setup -setup_margin 0
-  }
   repair_timing -hold -hold_margin $repair(hold_margin) -max_utilization $repair(max_utilization)
+  # setup that the routed wires, and the hold buffers on the same paths, left
+  # short is mended by sizing cells alone, which moves few wires
+  if {[info exists eco(setup_sizing)]} {
+    repair_timing -setup -sequence size -setup_margin $eco(setup_sizing)
+  }
 
   # only new and resized cells move in legalisation
   set locked {}

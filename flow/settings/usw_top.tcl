@@ -152,6 +152,8 @@ set route(fill_cells) {FILLER*_ASAP7_75t_L FILLER*_ASAP7_75t_SL FILLER*_ASAP7_75
 # the functional mode is timed beside it, since the hold buffers and the routes
 # done again move its hold too
 set eco(modes) {func}
+# setup margin, in ps, that the ECO's cell sizing aims for
+set eco(setup_sizing) 5
 # nets over their slew limit after routing: drivers sized up, other drivers buffered
 set eco(slew_buffer) BUFx6f_ASAP7_75t_L
 # the ECO's routing stops after 12 rounds, since a few violations swap back and forth
