@@ -49,17 +49,22 @@ port                            dir       width        clock            meaning
 ``p<N>_rmmi_tx_data``           out       128          ``p<N>_tx_clk``  four lanes of 32 bits
 ``p<N>_rmmi_tx_flag``           out       16           ``p<N>_tx_clk``  four lanes of 4 control flags
 ``s_axi_awaddr``                in        12           ``cfg_clk``      write address (byte address)
-``s_axi_awvalid``, ``awready``  in/out 1  ``cfg_clk``
+``s_axi_awvalid``               in        1            ``cfg_clk``
+``s_axi_awready``               out       1            ``cfg_clk``
 ``s_axi_wdata``                 in        32           ``cfg_clk``
 ``s_axi_wstrb``                 in        4            ``cfg_clk``      only ``4'hF`` writes; other values get SLVERR
-``s_axi_wvalid``, ``wready``    in/out 1  ``cfg_clk``
+``s_axi_wvalid``                in        1            ``cfg_clk``
+``s_axi_wready``                out       1            ``cfg_clk``
 ``s_axi_bresp``                 out       2            ``cfg_clk``      OKAY (0) or SLVERR (2)
-``s_axi_bvalid``, ``bready``    out/in 1  ``cfg_clk``
+``s_axi_bvalid``                out       1            ``cfg_clk``
+``s_axi_bready``                in        1            ``cfg_clk``
 ``s_axi_araddr``                in        12           ``cfg_clk``
-``s_axi_arvalid``, ``arready``  in/out 1  ``cfg_clk``
+``s_axi_arvalid``               in        1            ``cfg_clk``
+``s_axi_arready``               out       1            ``cfg_clk``
 ``s_axi_rdata``                 out       32           ``cfg_clk``
-``s_axi_rresp``                 out       2            ``cfg_clk``
-``s_axi_rvalid``, ``rready``    out/in 1  ``cfg_clk``
+``s_axi_rresp``                 out       2            ``cfg_clk``      OKAY (0) or SLVERR (2)
+``s_axi_rvalid``                out       1            ``cfg_clk``
+``s_axi_rready``                in        1            ``cfg_clk``
 ``cfg_phase``                   out       1            ``core_clk``     high in the ``core_clk`` cycle before each rising edge of ``cfg_clk``
 ``scan_clk``                    in        1            --               scan clock, 100 MHz
 ``scan_en``                     in        1            ``scan_clk``     shift enable
@@ -264,7 +269,23 @@ its output.
 Core-side accesses (DeviceID table, counters, PROBE_*) get SLVERR while READY
 is low, that is during a core reset and until every partition's table copy
 has been rewritten after it. ID, STATUS and accesses with SLVERR answer at
-once.
+once. A read that gets SLVERR returns zero data.
+
+=================  =====================================================================
+reset              registers cleared to zero
+=================  =====================================================================
+``axi_rst_n``      every DeviceID entry (invalid), PROBE_SEL and both probe maxima
+``core_rst_n``     PROBE_SEL, both probe maxima and every counter
+=================  =====================================================================
+
+A core reset keeps the DeviceID entries.
+
+The slave carries out one access at a time. The write address and the
+write data may come in either order or together, and the write starts once
+both have been taken. Until its response has been taken, ``s_axi_arready``
+stays low, as do ``s_axi_awready`` and ``s_axi_wready`` for the half already
+taken. A read taken alone holds ``s_axi_awready`` and ``s_axi_wready`` low
+until its data has been taken.
 
 Where requests meet
 -------------------

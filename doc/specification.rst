@@ -171,6 +171,208 @@ never granted.
 The testbench measures the latency through the PROBE_COMMIT register and the
 frame time through PROBE_STALL (Oudh-SW interface, Registers).
 
+Floorplan
+---------
+
+Partition outline
+~~~~~~~~~~~~~~~~~
+
+The partition is a rectangle whose core holds its cells at 64% utilization
+when placement starts. The area counts every flop as its scan flop, because
+the scan flops replace the synthesized ones after the floorplan, and it
+counts the tap and end cells that the rows will get, at four a row. The
+figures are those of the netlist of run port_final, on the frozen RTL.
+
+=====================================  ===========  ============================================
+item                                   area (um2)   source
+=====================================  ===========  ============================================
+standard cells, flops as scan flops    6,387.8      synthesized netlist
+replay macro                           702.2        ``fakeram_256x64``, 16.720 x 42.000 um
+tap and end cells                      49.2         1,688 cells of 0.108 x 0.270 um (422 rows)
+total                                  7,139.2
+core at 64%                            11,155.0     7,139.2 / 0.64
+=====================================  ===========  ============================================
+
+The core keeps the aspect of the first cut of the outline, a height of 100/86
+of the width. Its height is rounded to whole pairs of rows (0.540 um), and
+its width to 0.432 um, the common grid of the 0.054 um site and the 0.048 um
+M5 track pitch. The tap estimate is repeated with the new row count until the
+size settles:
+
+===============  ================================================================================
+quantity         derivation
+===============  ================================================================================
+core height      sqrt(11,155.0 x 100/86) = 113.89 um, rounded to 113.940 um (422 rows)
+core width       11,155.0 / 113.940 = 97.90 um, rounded to 98.064 um
+utilization      7,139.2 / (98.064 x 113.940) = 7,139.2 / 11,173.4 = 63.9%
+die              98.064 + 2 x 1.080 = 100.224 um wide, 113.940 + 2 x 1.080 = 116.100 um tall
+die area         11,636 um2
+===============  ================================================================================
+
+The margin of 1.080 um is four rows on every side. The outline was frozen
+with the RTL at these figures and is set in the partition's floorplan
+settings, so that a later netlist is placed in the same outline and the top
+keeps its size.
+
+Partition pins and macro
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+The south edge of the partition faces outward and carries the RMMI pins:
+receive (``rmmi_rx_*``, ``rx_clk``, ``rx_rst_n``) in the west half and
+transmit (``rmmi_tx_*``, ``tx_clk``, ``tx_rst_n``) in the east half. The
+north edge faces the band of the top and carries the other 542 pins in one
+span centred on the edge, in the order of the data flow:
+
+========================================================================  =====  ===============
+group                                                                     pins   span (um)
+========================================================================  =====  ===============
+buffer writes and queue heads (``bw_*``, ``rq_*``)                        360    18.9 to 60.4
+grants, configuration, status, ``core_clk``, ``core_rst_n`` and scan      88     60.4 to 70.5
+crossbar output and credits (``xo_*``, ``cr_*``)                          94     70.5 to 81.3
+========================================================================  =====  ===============
+
+The span gives every pin two M5 tracks with 20% to spare, 542 x 2 x 0.048 x
+1.2 = 62.4 um. Pins lie on M5, at least two tracks apart.
+
+The replay macro stands in R0 flush against the east edge of the core, near
+the transmit pins, with its centre at about 45% of the core height. Its pins, all
+on its west edge on M4, face the transmit logic. It lies at x 82.424 to
+99.144 um and y 32.400 to 74.400 um, on the 2.16 um grid on which macro pins
+meet M4 tracks and macro edges meet row boundaries. Global placement keeps
+a strip of 2.16 um in front of the pins free of cells, so that the hold
+buffers that the macro's 50 ps input hold needs later land beside the pins.
+Detailed placement may use the strip. The rows keep a halo of 1.08 um around
+the macro, and row pieces shorter than 14 um are left out, so that every row
+piece holds a tap.
+
+Top outline
+~~~~~~~~~~~
+
+The top is a rectangle W x H less a north-east notch 0.40 W wide and 0.45 H
+tall, which holds the management CPU. Five partitions stand on the south edge
+(ports 0 to 4, west to east), and three, mirrored about the x axis, on the
+north edge of the west leg (ports 5 to 7). A strip of top rows between the die
+edge and each row of partitions holds the buffers of the top's ports. The
+band between the two rows holds the buffer macros, the allocator and the
+crossbar. The figures below come from the floorplan of run top_route 9.
+
+=================  ====================================================================================
+quantity           derivation
+=================  ====================================================================================
+partition pitch    100.224 + 10.0 (channel) = 110.224 um, rounded up to the 0.432 um grid: 110.592 um
+channel            110.592 - 100.224 = 10.368 um
+die width W        2 x 5.0 (edge) + 4 x 110.592 + 100.224 = 552.592 um, rounded up to 552.960 um
+leg                5.0 (strip) + 116.100 = 121.100 um
+buffer row         4.32 (gap to the partition) + 33.600 (macro) + 1.08 (halo) = 39.000 um
+centre strip       2,624.6 um2 / 0.5 / 220.448 um + 2 x 1.08 = 25.97 um
+band               2 x 39.000 + 25.97 = 103.97 um
+die height H       the largest of 2 x 121.100 + 103.97 = 346.17 um, 121.100 / 0.45 = 269.1 um and
+                   (121.100 + 39.000) / 0.55 = 291.1 um, rounded to the 2.16 um grid: 345.600 um
+notch width        0.40 x 552.960 = 221.184 um, from x 331.776 um
+notch height       0.45 x 345.600 = 155.520 um, from y 190.080 um
+band as built      345.600 - 2 x 121.100 = 103.40 um, the rounding taking 0.57 um off the centre strip
+die area           552.960 x 345.600 - 221.184 x 155.520 = 156,704 um2
+=================  ====================================================================================
+
+The channel is set at 10 um, within the 12 um that the requirements allow.
+The centre strip holds the allocator and crossbar (2,624.6 um2 of cells in
+the netlist of run top_route 9) at the guide density of 0.5, over the width
+of two partitions and their channels, 2 x (100.224 + 10.0) = 220.448 um. A
+density of 0.4 was tried and rejected (run top_guide_density 3). Of the three
+terms of the height, the first stacks both rows of partitions and the band,
+the second keeps the north row beside the notch, and the third keeps ports 3
+and 4 with their buffer row below the notch. The west leg, 552.960 - 221.184
+= 331.776 um wide, holds three partitions with 5.184 um at each end. The
+outline was frozen with the RTL at these figures and is set in the top's
+floorplan settings.
+
+Placement of the partitions and macros
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Partition ``u_portN`` of the south row is placed in R0 at x = 5.184 + N x
+110.592 um, y = 4.320 um. The north row, ports 5 to 7 in the same columns as
+ports 0 to 2, is placed in MX at y = 224.640 um, which turns the RMMI pins of
+those partitions to the north edge and their inward pins to the band. The
+edge of 5.0 um and the strip of 5.0 um are rounded to the 0.432 um grid in x
+and to the 2.16 um grid in y. The strips left between the core's edge and
+the partitions are 3.24 um deep in the south and 3.78 um deep in the north,
+and the two rows of partitions stand 224.640 - 120.420 = 104.22 um apart.
+Global placement keeps out of the strips, and detailed placement puts the
+port buffers there.
+
+Each port's three buffer macros stand in the band at least 4.32 um inward
+of its partition, as a group 3 x 8.36 + 2 x 18.0 = 61.08 um wide centred on
+the partition. On the 2.16 um grid the south row lies at y 125.280 to
+158.880 um, 4.86 um from its partitions, and the north row at y 185.760 to
+219.360 um, 5.28 um from its partitions. The pins of a buffer macro all lie on one edge, on M4:
+
+=====================  ========================  ===========  =====================
+macro                  contents                  orient       pins face
+=====================  ========================  ===========  =====================
+``g_ram[0].u_ram``     TC0 lines 0 to 127        MY           east, into gap 1
+``g_ram[1].u_ram``     TC0 lines 128 to 255      R0           west, into gap 1
+``g_ram[2].u_ram``     TC1 lines 0 to 127        R0           west, into gap 2
+=====================  ========================  ===========  =====================
+
+Each 18 um gap leaves room for the registers that drive and capture the
+pins facing it. In front of every pin edge a strip 2.0 um wide, beyond the row halo and
+its end cells, is kept free of cells, and M5 is blocked for 0.1 um over the
+pin column. The macro's 211 pins lie within 33.6 um, and the router reaches
+them on M4 only, because vias dropped from M5 tracks over the column shorted
+neighbouring pins.
+
+Two placement guides hold the logic that serves all ports:
+
+* The allocator and crossbar (17,950 cells in run top_route 9) are guided
+  into the centre strip between the buffer rows, x 124.4 to 345.6 um and
+  y 159.4 to 185.6 um. The region is two partition pitches wide and centred
+  at the mean x of the eight inward edges, 235.0 um or 0.425 W, so every
+  request, grant and credit reaches the allocator in one registered hop.
+* The register block, the ``cfg_clk`` divider and the clock muxes (4,011
+  cells) are guided into a square at the notch's inner corner, x 331.8 to
+  366.3 um and y 155.5 to 190.1 um. Its side of 34.5 um holds their cells at
+  the guide density of 0.5.
+
+Top pins
+~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 44 14 8 34
+
+   * - pins
+     - edge
+     - layer
+     - place
+   * - ``p<N>_*`` of ports 0 to 4 (RMMI, PHY clocks and resets)
+     - south
+     - M5
+     - over the partition's outward edge
+   * - ``p<N>_*`` of ports 5 to 7
+     - north
+     - M5
+     - over the partition's outward edge
+   * - ``core_clk``, ``core_rst_n``, ``axi_rst_n``, ``cfg_phase``, ``s_axi_ar*``, ``s_axi_r*``
+     - west wall of the notch
+     - M4
+     - upward from 1.0 um above the inner corner, every fourth track (0.192 um), ``core_clk`` first
+   * - ``s_axi_aw*``, ``s_axi_w*``, ``s_axi_b*``
+     - south edge of the notch
+     - M5
+     - eastward from 1.0 um beyond the inner corner, every fourth track
+   * - ``scan_clk``, ``scan_en``, ``test_mode``, and the scan ports of the top and of ports 0 to 2 and 5 to 7
+     - west
+     - M4
+     - across the band, y 120.42 to 224.64 um
+   * - ``scan_in`` and ``scan_out`` of ports 3 and 4 (chains 33 to 54)
+     - east
+     - M4
+     - below the notch, y 120.42 to 190.08 um
+
+The pins on the notch are 0.2 um deep and stand 0.08 um back from its
+edges, because the router takes the notch's edges for wide metal, which
+needs 0.072 um to a pin on M4 or M5.
+
 Clocks
 ------
 
@@ -292,6 +494,75 @@ replay macro, 52 mW in all. The first estimate of the whole block is 150 to
 shared as 0.5% in the partition and 1.4% at the top, because the drops of the
 two levels add. The bumps are assumed on a 40 um pitch for each rail, each
 feeding the M9 straps across its 16 um pad.
+
+Power grid
+----------
+
+Each level has a grid of its own, from the cell rails to its supply pins.
+The partition's grid ends in M6 straps, which are its supply pins. The top's
+grid adds M7, M8 and M9, and its M9 straps are the supply pins of the whole
+block. M8 and M9 carry nothing but the supplies.
+
+=======  ==================  ==========  ============  ==========  ===========  ==============
+layer    direction           width (um)  spacing (um)  pitch (um)  offset (um)  levels
+=======  ==================  ==========  ============  ==========  ===========  ==============
+M1, M2   along the rows      0.018                                              both
+M5       vertical            0.120       0.072         2.16        1.500        both
+M6       horizontal          0.288       0.096         4.32        1.504        both
+M7       vertical            0.544       0.576         10.8        2.000        top
+M8       horizontal          1.600       1.600         21.6        4.000        top
+M9       vertical            1.600       1.600         21.6        4.000        top
+=======  ==================  ==========  ============  ==========  ===========  ==============
+
+The rails follow the cells' supply pins along the rows. Each strap
+position above them holds a VDD and a VSS strap, the spacing apart, and
+repeats at the pitch from the offset, counted from the core's origin. The
+straps take 2 x width / pitch of each layer: 11% of M5, 13% of M6, 10% of M7
+and 15% of M8 and M9. The kit's example grid places M5 and M6 every 5.4 um,
+and the partition's closer straps serve its small share of the drop. Vias
+join the rails to M5 and each layer to the next. The via arrays between M6
+and M7 and between M8 and M9 are spaced at a cut pitch of 0.078 um and
+0.114 um, because the default arrays break the deck's via spacing rules.
+
+The memories and the partitions are joined to the grid over them:
+
+* The buffer and replay macros have their supply pins on M4, across the
+  macro. Vias join them to the M5 straps that cross each macro, and the cell
+  rails stop 1.0 um from it.
+* Each partition instance at the top is reached through its M6 supply pins
+  by vias from the top's M7 straps that cross it, at the same cut pitch of
+  0.078 um.
+
+Sign-off feeds each level's supply nets over its supply pins on their top
+layer, along their whole length, at the power of the testbench's workload at
+the typical corner (0.70 V). The drop limit of 2% per rail is shared between
+the levels as the Power section gives:
+
+============  ============  ==========  ==============
+level         supply pins   drop limit  drop at 0.70 V
+============  ============  ==========  ==============
+``usw_port``  M6 straps     0.5%        3.5 mV
+``usw_top``   M9 straps     1.4%        9.8 mV
+============  ============  ==========  ==============
+
+The configurations name no feed points, so the bumps that the Power section
+assumes are not modelled, and the top's figure holds only where every M9
+strap is fed along its length.
+
+Sign-off adds to each memory instance the power that its configuration
+gives for the macro, and each partition instance at the top draws the power
+of the partition's own sign-off run:
+
+=======================  ====================  ============================  ========================
+macro                    where                 instances                     power per instance (mW)
+=======================  ====================  ============================  ========================
+``fakeregfile_128x64``   top, buffer band      24                            1.5
+``fakeram_256x64``       partition             8, one in each partition      2.0
+=======================  ====================  ============================  ========================
+
+Their Liberty views are typical only (0.70 V, 25 C) and give a leakage of
+128.9 uW for each macro. Figures of power and drop that rest on these macro
+powers are estimates.
 
 Vt mix
 ------
