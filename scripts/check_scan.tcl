@@ -3,7 +3,8 @@ set max_chain_length [expr {[info exists ::env(MAX_CHAIN_LENGTH)] ? $::env(MAX_C
 set partition_master usw_port
 # buffers and inverters that the stitch or the repair may put on a chain
 set passing_cells {BUF* HB* INV*}
-set search_depth 16
+# repair can string over 16 buffers on a chain's way to a far scan_out port
+set search_depth 64
 
 proc fail {text} {
   puts "check_scan: FAIL $text"
