@@ -286,12 +286,85 @@ The commit is the one at HEAD when the run started. The RTL was edited while the
      - 10573 (own check, FF netlist)
      - frozen RTL, M5 off the pin columns, notch ports set back, memory clock pins on own leaves, ECO keeps functional hold
 
+   * - `port_final <port_closure.rst>`_ 2
+     - 2026-12-25
+     - 0b8b944 (tree stage in the working tree)
+     - usw_port
+     - final, views
+     - +78.5 (flow, SS)
+     - 0
+     - +24.3 (flow, SS)
+     - not recorded
+     - 0 (router)
+     - not recorded
+     - test-mode trees aligned at the muxes, undone by later repair: scan_clk skew 131.9 ps
+   * - `port_final <port_closure.rst>`_ 3
+     - 2026-12-25
+     - 56b61ee
+     - usw_port
+     - final, views of both modes, whole sign-off (PASS)
+     - +84.3 (sign-off, SS)
+     - 0
+     - +4.3 (sign-off, worst corner)
+     - not recorded
+     - 0 (router); sign-off drc passed
+     - 6969 (sign-off)
+     - test clock's nets held as built: scan_clk skew 20.6 ps; outline fixed
+   * - `top_route <top_closure.rst>`_ 10
+     - 2026-12-25
+     - 0b8b944 (tree stage in the working tree)
+     - usw_top
+     - detailed route, stopped in the ECO
+     - not recorded
+     - not recorded
+     - not recorded
+     - not recorded (12722)
+     - 57 (router)
+     - not recorded
+     - scan_clk traced through the cfg mux by the tree builder
+   * - `top_route <top_closure.rst>`_ 11
+     - 2026-12-25
+     - 56b61ee (top settings in the working tree)
+     - usw_top
+     - ECO, stopped on a port in the slew list
+     - +62.9 (after the tree's repair, SS)
+     - 0
+     - -62.3 (shift, before the ECO, SS)
+     - 8604 (12836)
+     - 0 (router)
+     - not recorded
+     - muxes off while the tree is built, cfg tree aligned in test mode
+   * - `top_route <top_closure.rst>`_ 12
+     - 2026-12-25
+     - 56b61ee (top settings in the working tree)
+     - usw_top
+     - ECO, stopped
+     - not recorded
+     - not recorded
+     - -33.5 (shift, before the ECO, SS)
+     - 8731 (11577)
+     - 461 (router), 6128 in the ECO's third round
+     - not recorded
+     - tighter tree, setup repair in the ECO: 17,620 nets routed again
+   * - `top_route <top_closure.rst>`_ 13
+     - 2026-12-25
+     - d507e9a
+     - usw_top
+     - final, GDS, whole sign-off
+     - +1.9 (flow, SS, extracted)
+     - 0
+     - func +28.4 / +17.9 / +9.8, shift +18.1 / +12.6 / +1.3 (flow, SS / TT / FF)
+     - 8553 (13288)
+     - 401 (router), 0 after the ECO
+     - 11107 (own check, FF netlist)
+     - trees through the hierarchy, slew mended and setup sized in the ECO
+
 Pictures of the placed levels from runs B and 2:
 
 .. image:: usw_port_place.png
 
 .. image:: usw_top_place.png
 
-Picture of the routed partition from run port_final:
+Picture of the routed partition from run port_final 3:
 
 .. image:: usw_port_route.png

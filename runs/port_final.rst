@@ -95,6 +95,8 @@ metal to the cells' pins, since the kit has no LVS deck, and took the replay
 macro as its LEF pins. Six mutants survive in the partition's runs, listed
 in ``runs/function.rst``.
 
+The picture, redrawn with ``make image-port`` for each run that stands, shows the top signal layer (M6) of run port_final 3 (``port_closure.rst``).
+
 .. image:: usw_port_route.png
    :width: 480
    :alt: the routed partition, top signal layer M6, with the replay macro on the right edge

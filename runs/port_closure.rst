@@ -1,0 +1,120 @@
+Partition: views of both modes and scan_clk aligned
+===================================================
+
+The partition was laid out again three times on the frozen RTL, each with
+``make final-port abstract-port LAYOUT_THREADS=8``, for the top's shift
+mode and for the skew of scan_clk. Run port_final 3, at commit 56b61ee,
+passed its whole sign-off with ``--record``.
+
+Outline
+-------
+
+The floorplan now takes the core size from the settings
+(``floorplan(core_size)``), 98.064 x 113.940 um, the outline at RTL freeze,
+with the die at 100.224 x 116.100 um (11,636 um2 against the goal of
+11,640 um2). The size that the netlist's area would give is printed beside
+it and is the same.
+
+Views of both modes
+-------------------
+
+Each corner's view was written from the functional constraints read as a
+view. Their case analysis on ``test_mode`` stopped ``scan_clk`` at the clock
+muxes, so the view held no arc of ``scan_clk`` and the top's shift mode
+reached no partition register (two early rows of the top). The view is now
+written from ``constraints/usw_port.view.sdc``, which leaves ``test_mode``
+free and defines ``scan_clk`` beside the functional clocks in a physically
+exclusive group. Each corner is still written in a session of its own.
+
+==========================  ======================  ======================
+arcs of the SS view         functional view         both modes
+==========================  ======================  ======================
+related to core_clk         1,068                   1,071
+related to rx_clk           306                     309
+related to tx_clk           300                     303
+related to scan_clk         0                       1,665
+==========================  ======================  ======================
+
+With these views the top's early check has no open row
+(``runs/top_closure.rst``).
+
+scan_clk in test mode
+---------------------
+
+The project's clock check now judges scan_clk in shift mode. On
+port_final it read 94.9 ps of skew at SS against 60 ps: each functional
+tree is balanced from its own pin, and in test mode every clock mux passes
+scan_clk, so the transmit tree's registers (about 110 ps behind the mux)
+came well ahead of the receive tree's (about 200 ps).
+
+Run port_final 2 aligned the trees at the tree stage: with ``test_mode`` at
+1, buffers go in front of the earlier trees' mux inputs until each tree's
+registers come within half a buffer of the latest tree's
+(``cts(align)``). Four buffers went in front of the transmit mux, and the
+estimate after the tree read the three trees within 6 ps. The routed
+layout read 131.9 ps, worse than before: the nets from the scan_clk pin to
+the muxes carry no clock in the functional constraints, so the repairs
+after the tree saw them as data and buffered them again, and the core
+tree's registers came 130 ps ahead of the receive tree's.
+
+Run port_final 3 holds every net and buffer from the scan_clk pin to the
+muxes as built (dont_touch). Its routed skew is 20.6 ps.
+
+==============================  ============  ==============  ==============
+scan_clk in shift mode          port_final    port_final 2    port_final 3
+==============================  ============  ==============  ==============
+skew at SS / TT / FF (ps)       94.9 / 70.0   131.9 / 87.7    20.6 / 20.2
+                                / 56.4        / not read      / 21.1
+insertion at SS, from the pin   308.2 ps      382.9 ps        270.9 ps
+==============================  ============  ==============  ==============
+
+Own checks on port_final 3
+--------------------------
+
+.. code-block:: text
+
+   utilization of the core less macros             63.2%        64%
+   func   SS  setup   80.0  hold 25.1     shift  SS  setup 1984.2  hold 25.1
+   func   TT  setup  177.2  hold 13.8     shift  TT  setup 2049.9  hold 12.2
+   func   FF  setup  210.1  hold  7.7     shift  FF  setup 2087.9  hold  4.6
+   core_clk   10446  partition pin   211.5   231.7      -    20.2   60   (SS)
+   rx_clk      1465  partition pin   188.3   201.8  380.0    13.5   60
+   tx_clk       169  partition pin   109.9   112.1  380.0     2.2   60
+   scan_clk   12080  partition pin   250.2   270.9      -    20.6   60   (shift, SS)
+   SLVT share by count                        2.1%        32.0%
+   hold-buffer share of area                 3.79%         7.0%
+   worst clock-pin transition 61.2 ps at SS (core_clk), limit 80
+   11 scan port pairs, longest chain 1306 flops, limit 1400; shift simulation passes
+
+Sign-off
+--------
+
+``signoff run signoff/usw_port.toml --record`` from a clone of 56b61ee, with
+the build of port_final 3, took 4,352 s while layout runs of the top shared
+the machine:
+
+.. code-block:: text
+
+   PASS  lock         2 of 2 items passed, 0 s
+   PASS  placement    4 of 4 items passed, 57 s
+   PASS  lvs          7 of 7 items passed, 548 s
+   PASS  electrical   13 of 13 items passed, 556 s
+   PASS  slack        36 of 36 items passed, 566 s
+   PASS  bench        17 of 17 items passed, 1625 s
+   PASS  drc          3 of 3 items passed, 2036 s
+   PASS  clocks       16 of 16 items passed, 2361 s
+   PASS  constrained  19 of 19 items passed, 2541 s
+   PASS  routing      6 of 6 items passed, 3272 s
+   PASS  gatesim      22 of 22 items passed, 3781 s
+   PASS  mutants      2 of 2 items passed, 3919 s
+   PASS  power        6 of 6 items passed, 4239 s
+   PASS  ir           2 of 2 items passed, 4352 s
+   PASS  goals        1 of 1 items passed, 0 s
+   figures: ... die_area_um2=11636 core_area_um2=11173 cell_area_um2=6969.2 power_mw=16.094
+            setup_slack_ns=0.084288 hold_slack_ns=0.004276
+   SIGNOFF PASS usw_port: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+The times are the cumulative times that the command prints. The other
+checks (size, grid, structure, macros, design, crossings, equiv, parasitics,
+corners, coverage, exceptions, sdc, rtl) passed too. Sign-off's hold slack
+fell from +7.2 ps (port_final) to +4.3 ps, on the partition's own paths.

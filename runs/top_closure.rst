@@ -1,0 +1,143 @@
+Top: clock trees through the hierarchy, slew and the power grid
+===============================================================
+
+Runs 10 to 13 of the top were laid out on the frozen RTL with the
+partition of run port_final 3 (``runs/port_closure.rst``) and its views of
+both modes, each with ``make final-top LAYOUT_THREADS=8``. They take on the
+misses of run 9 (``runs/top_route.rst``): the clock trees balanced among
+the top's own sinks only, signal slew on the centre band's long nets, and
+the IR drop at one buffer macro.
+
+Causes
+------
+
+scan_clk
+  Each partition took scan_clk at its pin, straight from the port through
+  the buffers that placement gave it as a data net, while the top's
+  registers take it behind the clock muxes and the whole core_clk tree.
+  The partitions' registers were clocked up to 400 ps ahead of the top's,
+  which gave the shift mode's hold of -413.2 ps at SS on 2,230 data pins of
+  top registers fed from the partitions. The cfg tree, behind its own mux,
+  came about 400 ps ahead of the core tree in test mode, which the false
+  hold paths of the shift constraints had hidden.
+
+core_clk
+  The tree builder counts each partition's insertion from its view, but
+  after the tree the partitions' registers came about 50 ps ahead of the
+  top's mean (pins at 157 to 181 ps plus 208 ps inside, against 427 ps),
+  and the buffer macros' own leaves ahead by up to 47 ps. That gave the
+  4.99% and 2.52% of hold buffers on paths out of the partitions and at
+  SRAM launch.
+
+slew
+  The 61 pins over the limit in run 9 sit on 32 nets of the centre band,
+  24 of them driven by a buffer that repair placed (15 of them BUFx2) with
+  one to seven loads, six straight from ``rq_*`` outputs of ``u_port3``,
+  one by a hold buffer and one by a flop. Their
+  routed length is two to four times their span: net2177 spans 94 x 6 um
+  and is 425.7 um long, net3228 spans 84 x 5 um and is 439.3 um long. The
+  global route ends with 5,475 edges over capacity on M2, M4 and M6, the
+  band's horizontal layers (M7 carries 9.7% of its capacity, vertically),
+  and the nets that repair buffered at global route were routed round that
+  congestion again. Repair never saw the final lengths.
+
+IR drop
+  The worst node, 9.87 mV below VDD, is the buffer macro itself: the cells
+  beside it read 5.6 mV, so about 4.3 mV builds up between the M5 straps
+  and the macro's M4 supply pins. Over the 8.36 um macro the core grid put
+  three VDD straps on M5 at a 2.16 um pitch.
+
+Fixes
+-----
+
+* ``cts(test_clock)``: scan_clk gets a tree of its own to the eight
+  partitions' pins. Placement's buffers on its net are removed first, and
+  the muxes' test inputs are taken off while the tree is built (the tree
+  builder traces a clock through a mux whatever its select) and go back
+  on at the root. A BUFx12 beside the port drives the root and the muxes
+  (``cts(test_port_buffer)``).
+* ``cts(align)``: in test mode the cfg mux's test input gets buffers until
+  the cfg tree's registers come within half a buffer of the core tree's.
+  The generated cfg_clk, defined on the mux output, is deleted for this
+  step, since it stops scan_clk there.
+* ``cts(balance)``: each partition's core_clk pin and each buffer macro's
+  clock pin get buffers until the registers behind them, at the pin's
+  arrival plus the view's mean clock tree path, come within half a buffer
+  of the top's mean. For scan_clk the partitions' registers came later
+  than the top's, so the muxes' test inputs are held back instead, and the
+  partitions' pins are then balanced the same way.
+* Every net and buffer of scan_clk from the port down is held as built
+  (dont_touch), so that the repairs after the tree, which see it as data
+  in the functional mode, leave it as balanced.
+* The shift constraints lose the false hold paths between the register
+  block and the core_clk registers, which now close by hold repair.
+* The ECO sizes up the driver of each net over its slew limit on the
+  routed wires (a BUFx2 to a BUFx4, two steps up the ladder), or buffers
+  it where the driver is no buffer, before its hold repair.
+* The buffer macros' grid gets its own M5 straps at half the core pitch,
+  eight VDD straps over each macro, joined to M6 (416 vias against 156).
+
+Runs
+----
+
+Run 10 (commit 0b8b944 with the tree changes in the working tree) defined
+scan_clk at the tree stage without taking the muxes off. The tree builder
+traced scan_clk through the cfg mux and built one tree of 631 sinks with
+348 to 672 ps of latency, and hold repair after the tree turned that tree's
+buffers into delay cells, since in the functional constraints it is data.
+The global route ended with 12,722 tracks over capacity and the router
+with 57 violations. It was stopped in its ECO.
+
+Run 11 took the muxes off while the tree is built and deleted the
+generated cfg_clk for the alignment, which had measured the cfg registers
+at 110.7 ps from cfg_clk's own source. The cfg tree then came within
+8.2 ps of the core tree in test mode, and the partitions' scan_clk
+registers within 2.4 ps of the top's. Shift-mode hold before the ECO
+read -62.3 ps at SS, against -413.2 ps in run 9, and the router left no
+violation. Its ECO stopped on a port in the list of slew violations.
+
+Run 12 tried a tighter tree (``cts(max_skew)`` 25 ps), setup repair in the
+ECO and the test clock's first buffer at its port. The router left 461
+violations, the ECO's setup repair routed 17,620 nets again and had 6,128
+violations at its third round, and it was stopped.
+
+Run 13 (commit d507e9a, ``make final-top LAYOUT_THREADS=8``) is the one
+that stands. The tree stage reports:
+
+.. code-block:: text
+
+   cts: scan_clk drives BUFx12_ASAP7_75t_SL beside its port
+   cts: core_clk registers at 507.8 ps in test mode, the latest tree's at 507.8 ps, 0 buffers at u_core_clock_mux.u_mux/A1
+   cts: cfg_clk registers at 501.4 ps in test mode, the latest tree's at 507.8 ps, 8 buffers at u_cfg_clock_mux.u_mux/A1
+   cts: core_clk registers of the top at 435.1 ps on average
+   cts: scan_clk registers of the top at 592.7 ps with 6 buffers at the feed pins, the blocks' latest at 584.3 ps
+   cts: 33 nets of scan_clk held as built
+
+The global route ended with 8,553 edges over capacity by 13,288 tracks,
+about half as many again as run 9 (6,042 edges, 8,837 tracks), and the
+router left 401 violations in the band after its eight rounds. The ECO's
+incremental route, on 8,495 nets after 35 slew mends, the hold repair and
+the sizing for setup, ended with none. Its first ECO sized two trunk
+buffers of the core tree for slew and left hold at -19.8 ps at FF; the
+trees are now left as built (commit d507e9a).
+
+=========================================  =====================  =====================
+figure (flow's own timing)                 run 9                  run 13
+=========================================  =====================  =====================
+router violations after the ECO            0                      0
+func setup, SS / TT / FF                   +3.2 / +167.7 /        +1.9 / +126.9 /
+                                           +193.5 ps              +161.2 ps
+func hold, SS / TT / FF                    +16.1 / +13.3 /        +28.4 / +17.9 /
+                                           +10.3 ps               +9.8 ps
+shift hold before the ECO, SS              -413.2 ps (own check)  -35.2 ps
+shift hold after the ECO, SS / TT / FF     not timed after it     +18.1 / +12.6 / +1.3 ps
+slew over 320 ps at SS                     61 pins, worst         18 pins, worst
+                                           494.7 ps               467.7 ps
+=========================================  =====================  =====================
+
+Of the 18 slew pins at SS, 13 are data pins on nets that the ECO's own
+incremental route took round the band again after they were mended, and
+two are the inputs of the first buffers on the muxes' test inputs, 422 ps,
+whose nets are held as built and are driven from the BUFx12 at the
+scan_clk port over a long wire. Three clock-tree pins are over the 80 ps
+clock-path limit by up to 5.2 ps. These are open (``signoff/pending``).
