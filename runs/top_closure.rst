@@ -141,3 +141,60 @@ two are the inputs of the first buffers on the muxes' test inputs, 422 ps,
 whose nets are held as built and are driven from the BUFx12 at the
 scan_clk port over a long wire. Three clock-tree pins are over the 80 ps
 clock-path limit by up to 5.2 ps. These are open (``signoff/pending``).
+
+Whole sign-off of run 13
+------------------------
+
+``signoff run signoff/usw_top.toml --record`` ran from a clone of d507e9a on
+run 13's build, in both modes, from 07:10. It had the machine to itself
+apart from the project's own checks, the two pictures and ``make handoff``,
+which ran beside it at the lowest priority on two threads. Each time is the
+cumulative time that the command prints when the check ends:
+
+.. code-block:: text
+
+   PASS  lock         2 of 2 items passed, 0 s
+   PASS  size         2 of 2 items passed, 68 s
+   PASS  structure    7 of 7 items passed, 72 s
+   PASS  design       14 of 14 items passed, 86 s
+   PASS  equiv        6 of 6 items passed, 124 s
+   PASS  crossings    4 of 4 items passed, 393 s
+   PASS  rtl          6 of 6 items passed, 531 s
+   PASS  bench        31 of 31 items passed, 734 s
+   PASS  grid         7 of 7 items passed, 886 s
+   PASS  coverage     3 of 3 items passed, 940 s
+   PASS  gatesim      22 of 22 items passed, 1077 s
+   PASS  mutants      2 of 2 items passed, 1393 s
+   OPEN  placement    3 of 4 items passed, 1711 s
+         error legal: check_placement gave no verdict [open: tool: ...]
+   PASS  lvs          7 of 7 items passed, 2143 s
+   PASS  macros       11 of 11 items passed, 2160 s
+   OPEN  electrical   7 of 13 items passed, 2392 s
+         fail slew/func/SS: 15 pins over; worst clkbuf_balance_46/A 0.4821 ns (at most 0.32)
+         fail slew/func/TT: 4 pins over; worst clkbuf_balance_46/A 0.4722 ns (at most 0.32)
+         fail slew/func/FF: 4 pins over; worst clkbuf_balance_46/A 0.4675 ns (at most 0.32)
+         (the same in shift mode)
+   PASS  parasitics   3 of 3 items passed, 2392 s
+   FAIL  slack        35 of 36 items passed, 2398 s
+         fail hold/shift/FF: -0.007416 ns (at least 0), u_port0/rq_bytes[89] to
+              u_allocator.head_units[39]$_DFF_P_/D; 32 of 31748 endpoints miss
+   PASS  corners      11 of 11 items passed, 2398 s
+   PASS  power        20 of 20 items passed, 2560 s
+   PASS  drc          3 of 3 items passed, 4199 s
+   PASS  exceptions   3 of 3 items passed, 5349 s
+   FAIL  clocks       11 of 13 items passed, 5349 s
+         fail slew/func/TT: 63.638 ps (at most 60), u_allocator.head_units[261]$_DFF_P_/CLK; 24 of 13805 pins over
+         fail slew/shift/TT: the same
+   PASS  sdc          37 of 37 items passed, 5361 s
+   PASS  constrained  19 of 19 items passed, 5421 s
+   FAIL  ir           2 of 3 items passed, 5757 s
+         fail pending/drop/VDD: nothing fails under the pending row usw_top:ir:drop/VDD: remove the row
+
+The IR drop now passes: VDD 1.30% (9.09 mV) and VSS 1.26%, against 1.41%
+in run 9, with the buffer macros' denser M5 straps; the check failed only
+on the pending row that the run found stale, which is removed. The n-wells
+pass LVS (7 of 7) with the fill of the pin strips. The placement check's
+crash was tried again and is the same (``__n (which is 642) >= this->size()
+(which is 399)``). The misses left are the slew and clock-pin transition on
+the centre band's routes, and 7.4 ps of shift-mode hold at FF on paths out
+of the partitions, each in ``signoff/pending``.
