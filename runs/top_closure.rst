@@ -190,7 +190,22 @@ cumulative time that the command prints when the check ends:
    FAIL  ir           2 of 3 items passed, 5757 s
          fail pending/drop/VDD: nothing fails under the pending row usw_top:ir:drop/VDD: remove the row
 
-The IR drop now passes: VDD 1.30% (9.09 mV) and VSS 1.26%, against 1.41%
+The last checks ended as follows, routing at 6,746 s of cumulative time:
+
+.. code-block:: text
+
+   PASS  routing      6 of 6 items passed, 6746 s
+   PASS  levels       1 of 1 items passed, 0 s
+   PASS  goals        2 of 2 items passed, 0 s
+   figures: synth_cells=49960 die_area_um2=1.911e+05 core_area_um2=1.8917e+05 cell_area_um2=11107
+            wire_length_um=1.3246e+06 power_mw=339.6 setup_slack_ns=0.009096 hold_slack_ns=-0.007416 ...
+   SIGNOFF FAIL usw_top (not signed off): 24 passed; failed: ir, slack, clocks; open: placement,
+            electrical; not applicable: frozen, antenna, rebuilt, faults, record
+
+The figures went into ``runs/signoff.csv``. Sign-off's die area is the
+bounding box, 552.960 x 345.600 um; the L-shaped die less its notch is
+156,704 um2. The levels check read the partition's report of run
+port_final 3. The IR drop now passes: VDD 1.30% (9.09 mV) and VSS 1.26%, against 1.41%
 in run 9, with the buffer macros' denser M5 straps; the check failed only
 on the pending row that the run found stale, which is removed. The n-wells
 pass LVS (7 of 7) with the fill of the pin strips. The placement check's
