@@ -19,6 +19,8 @@ LAYOUT_COMMAND = laypnr -exit -no_init -no_splash -threads $(LAYOUT_THREADS)
 LAYOUT_TOOL_FILES = tools/tools.mk
 # router settings of its own, sourced by the top's global route
 top_ROUTE_HOOKS = tools/route_hooks.tcl
+# tree builder options of its own, sourced by the top's clock tree step
+top_CTS_HOOKS = tools/cts_hooks.tcl
 
 # versions, for tools/README.rst
 tool-versions:
