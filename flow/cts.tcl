@@ -171,7 +171,12 @@ if {[info exists cts(test_clock)]} {
   puts "cts: [llength $test_loads] loads of $test_clock other than blocks taken off for the tree"
 }
 
-clock_tree_synthesis -buf_list $cts(buffers) -root_buf $cts(root_buffer) -max_skew $cts(max_skew)
+# options of the tree builder's own, where the tool set has any
+set tree_options {}
+if {[info exists ::env(CTS_HOOKS)] && [file exists $::env(CTS_HOOKS)]} {
+  source $::env(CTS_HOOKS)
+}
+clock_tree_synthesis -buf_list $cts(buffers) -root_buf $cts(root_buffer) -max_skew $cts(max_skew) {*}$tree_options
 
 foreach iterm $test_loads {
   $iterm connect $test_net
@@ -198,6 +203,69 @@ if {[llength $test_loads] > 0 && [info exists cts(test_port_buffer)]} {
   $buffer setLocation $x $y
   $buffer setPlacementStatus PLACED
   puts "cts: $test_clock drives [$master getName] beside its port"
+}
+
+# where the muxes stand far from the port, their feed wire gets repeaters at
+# most cts(test_feed_step) um apart along the way, so that no clock pin sees
+# the slew of one long wire; the muxes then hang on the last of them
+if {[llength $test_loads] > 0 && [info exists cts(test_feed_step)]} {
+  set feed_net [[lindex $test_loads 0] getNet]
+  set feed_driver ""
+  foreach iterm [$feed_net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      set feed_driver $iterm
+    }
+  }
+  if {$feed_driver ne ""} {
+    lassign [pin_location $feed_driver] from_x from_y
+  } else {
+    set port_box [[$block findBTerm $test_clock] getBBox]
+    set from_x [expr {([$port_box xMin] + [$port_box xMax]) / 2}]
+    set from_y [expr {([$port_box yMin] + [$port_box yMax]) / 2}]
+  }
+  set to_x 0
+  set to_y 0
+  foreach iterm $test_loads {
+    lassign [pin_location $iterm] x y
+    set to_x [expr {$to_x + $x}]
+    set to_y [expr {$to_y + $y}]
+  }
+  set to_x [expr {$to_x / [llength $test_loads]}]
+  set to_y [expr {$to_y / [llength $test_loads]}]
+  set span_x [expr {$to_x - $from_x}]
+  set span_y [expr {$to_y - $from_y}]
+  set distance [expr {abs($span_x) + abs($span_y)}]
+  set count [expr {int(ceil(double($distance) / ($cts(test_feed_step) * $microns))) - 1}]
+  set master [[ord::get_db] findMaster $cts(test_feed_buffer)]
+  set core [$block getCoreArea]
+  set previous $feed_net
+  for {set index 1} {$index <= $count} {incr index} {
+    # along x first, then y, at even steps
+    set along [expr {double($distance) * $index / ($count + 1)}]
+    if {$along <= abs($span_x)} {
+      set x [expr {$from_x + ($span_x < 0 ? -$along : $along)}]
+      set y $from_y
+    } else {
+      set x $to_x
+      set y [expr {$from_y + ($span_y < 0 ? -1 : 1) * ($along - abs($span_x))}]
+    }
+    set x [expr {int(max([$core xMin], min([$core xMax] - [$master getWidth], $x)))}]
+    set y [expr {int(max([$core yMin], min([$core yMax] - [$master getHeight], $y)))}]
+    set buffer [odb::dbInst_create $block $master clkbuf_test_feed_$index]
+    set net [odb::dbNet_create $block clknet_test_feed_$index]
+    $net setSigType CLOCK
+    [$buffer findITerm A] connect $previous
+    [$buffer findITerm Y] connect $net
+    $buffer setLocation $x $y
+    $buffer setPlacementStatus PLACED
+    set previous $net
+  }
+  foreach iterm $test_loads {
+    $iterm disconnect
+    $iterm connect $previous
+  }
+  puts [format "cts: %d repeaters on the %.1f um from %s's feed to its muxes" \
+    [expr {max($count, 0)}] [expr {double($distance) / $microns}] $test_clock]
 }
 
 # a memory pin's load is that of a whole leaf of registers, so where the level names a

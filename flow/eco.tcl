@@ -134,7 +134,12 @@ if {[sta::worst_slack_cmd min] >= 0 && ($slew_count == 0 || ![info exists eco(sl
   if {$slew_count > 0 && [info exists eco(slew_buffer)]} {
     puts "eco: [mend_slew] nets mended for slew"
   }
-  repair_timing -hold -hold_margin $repair(hold_margin) -max_utilization $repair(max_utilization)
+  # the level may give the ECO delay cells and a margin of its own for hold
+  if {[info exists eco(hold_cells)]} {
+    unset_dont_use $eco(hold_cells)
+  }
+  set hold_margin [expr {[info exists eco(hold_margin)] ? $eco(hold_margin) : $repair(hold_margin)}]
+  repair_timing -hold -hold_margin $hold_margin -max_utilization $repair(max_utilization)
   # setup that the routed wires, and the hold buffers on the same paths, left
   # short is mended by sizing cells alone, which moves few wires
   if {[info exists eco(setup_sizing)]} {

@@ -55,6 +55,8 @@ CORNER_STEPS = $(CTS_STEPS) $(ROUTE_STEPS) $(FINAL_STEPS)
 ECO_STEPS = 6_1_eco
 # the router's own settings, read at global route and by the final extraction
 HOOK_STEPS = 5_1_global_route 6_2_final
+# the tree builder's own settings, where the tool set has any
+CTS_HOOK_STEPS = 4_1_cts
 step_script = flow/$(subst $(space),_,$(wordlist 3,9,$(subst _, ,$(1)))).tcl
 space = $(empty) $(empty)
 
@@ -165,6 +167,7 @@ step-$(1)-$(2): $$(if $(3),step-$(1)-$(3),synth-$(1) $$($(1)_LAYOUT_NEEDS))
 			$$(if $$(filter $(2),$$(CORNER_STEPS)),$$($(1)_MACRO_LIBS_TT) $$($(1)_MACRO_LIBS_FF)) \
 			$$(if $$(filter $(2),6_2_final),flow/gds.py $$($(1)_MACRO_GDS)) \
 			$$(if $$(filter $(2),$$(HOOK_STEPS)),$$($(1)_ROUTE_HOOKS)) \
+			$$(if $$(filter $(2),$$(CTS_HOOK_STEPS)),$$($(1)_CTS_HOOKS)) \
 			$$(if $(3),$$($(1)_DIR)/$(3).odb,$$($(1)_DIR)/1_synth.v),--input $$(file)) \
 		--output $$($(1)_DIR)/$(2).odb --output $$($(1)_DIR)/$(2).def \
 		$$(if $$(filter $(2),6_2_final),$$(foreach suffix,$$(FINAL_OUTPUTS),--output $$($(1)_DIR)/$(2)$$(suffix))) \
@@ -179,6 +182,7 @@ step-$(1)-$(2): $$(if $(3),step-$(1)-$(3),synth-$(1) $$($(1)_LAYOUT_NEEDS))
 		$$(if $(3),IN_DB=$$($(1)_DIR)/$(3).odb) OUT_DB=$$($(1)_DIR)/$(2).odb OUT_DEF=$$($(1)_DIR)/$(2).def \
 		SCAN_CHAINS_FILE=$$($(1)_DIR)/scan_chains.txt \
 		$$(if $$(and $$(filter $(2),$$(HOOK_STEPS)),$$($(1)_ROUTE_HOOKS)),ROUTE_HOOKS=$$($(1)_ROUTE_HOOKS)) \
+		$$(if $$(and $$(filter $(2),$$(CTS_HOOK_STEPS)),$$($(1)_CTS_HOOKS)),CTS_HOOKS=$$($(1)_CTS_HOOKS)) \
 		$$(LAYOUT_COMMAND) $$(call step_script,$(2))
 
 .PHONY: step-$(1)-$(2)

@@ -127,6 +127,11 @@ set cts(balance) {
 set cts(align) {scan_clk 1 {{u_core_clock_mux.u_mux/A1 core_clk} {u_cfg_clock_mux.u_mux/A1 cfg_clk}}}
 # the test clock's port drives one strong buffer beside it
 set cts(test_port_buffer) BUFx12_ASAP7_75t_SL
+# the clock muxes stand some 330 um from the scan_clk port along the band, and
+# that one wire gave the first buffers of their feeds 482 ps of slew and 186 ps
+# of delay (run top_route 13): repeaters every 60 um at most
+set cts(test_feed_step) 60
+set cts(test_feed_buffer) BUFx12_ASAP7_75t_SL
 set cts(balance_buffer) BUFx4_ASAP7_75t_SL
 set cts(balance_step) 20
 set cts(balance_limit) 12
@@ -158,6 +163,11 @@ set eco(setup_sizing) 5
 set eco(slew_buffer) BUFx6f_ASAP7_75t_L
 # the ECO's routing stops after 12 rounds, since a few violations swap back and forth
 set eco(route_iterations) 12
+# shift-mode hold closed at +1.3 ps fast after the ECO's routing and read
+# -7.4 ps at sign-off (run top_route 13), so the ECO aims higher, with the
+# delay cells that the repair after the tree has, in place of strings of buffers
+set eco(hold_margin) 20
+set eco(hold_cells) $repair(hold_cells)
 
 # layout stream, with macros that have no drawn view
 set gds(allow_empty) {fakeram* fakeregfile*}
