@@ -3,6 +3,39 @@ source [file join [file dirname [info script]] load.tcl]
 
 set prefix $::env(OUT_PREFIX)
 
+# the placement guides of the floorplan steer placement and legalisation; the
+# routed layout carries none, so that a check of its placement judges rows,
+# sites and overlaps (the open tool's check stops on the guides over the top's
+# rows cut by the partitions), and how many members stand outside each guide
+# is told here before it goes
+foreach group [$block getGroups] {
+  set region [$group getRegion]
+  set members [$group getInsts]
+  set outside 0
+  foreach inst $members {
+    set box [$inst getBBox]
+    set inside 0
+    if {$region ne "NULL"} {
+      foreach bound [$region getBoundaries] {
+        if {[$box xMin] >= [$bound xMin] && [$box xMax] <= [$bound xMax]
+            && [$box yMin] >= [$bound yMin] && [$box yMax] <= [$bound yMax]} {
+          set inside 1
+          break
+        }
+      }
+    }
+    if {!$inside} {
+      incr outside
+    }
+    $group removeInst $inst
+  }
+  puts "final: guide [$group getName] dropped, [llength $members] cells, $outside of them outside it"
+  odb::dbGroup_destroy $group
+}
+foreach region [$block getRegions] {
+  odb::dbRegion_destroy $region
+}
+
 # database and DEF before extraction, which drops the router's patches
 save_stage
 write_verilog $prefix.v
