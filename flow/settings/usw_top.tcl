@@ -163,10 +163,10 @@ set eco(setup_sizing) 5
 set eco(slew_buffer) BUFx6f_ASAP7_75t_L
 # the ECO's routing stops after 12 rounds, since a few violations swap back and forth
 set eco(route_iterations) 12
-# shift-mode hold closed at +1.3 ps fast after the ECO's routing and read
-# -7.4 ps at sign-off (run top_route 13), so the ECO aims higher, with the
-# delay cells that the repair after the tree has, in place of strings of buffers
-set eco(hold_margin) 20
+# the ECO's hold repair takes the delay cells that the repair after the tree
+# has, in place of strings of buffers (run top_route 13 put 5,888 buffers on
+# 713 endpoints); a margin of 20 ps there took 15,217 cells for 10,317 scan
+# shift endpoints, most of which met, and was stopped (run top_route 14)
 set eco(hold_cells) $repair(hold_cells)
 
 # layout stream, with macros that have no drawn view
