@@ -23,6 +23,22 @@ if {[info exists eco(modes)]} {
   set_mode shift
 }
 
+# the routes that the ECO redoes may take nets round congestion again, so where
+# the level names a slew target under the limit, its repairs and mends aim there
+if {[info exists eco(slew_target)]} {
+  set eco_modes shift
+  if {[info exists eco(modes)]} {
+    lappend eco_modes {*}$eco(modes)
+    foreach mode $eco_modes {
+      set_mode $mode
+      set_max_transition $eco(slew_target) [current_design]
+    }
+    set_mode shift
+  } else {
+    set_max_transition $eco(slew_target) [current_design]
+  }
+}
+
 # slack of those modes, a line a corner
 proc report_modes {stage} {
   if {![info exists ::eco(modes)]} {
@@ -115,14 +131,10 @@ proc mend_slew {} {
   return [dict size $mended]
 }
 
-# the stage is given the scan shift mode, which the repairs before routing never saw;
-# its setup misses are port budgets, so hold is mended here, and slew where routing
-# made wires longer than repair saw them
-set slew_count [sta::max_slew_violation_count]
-puts "eco: $slew_count pins over their slew limit"
-if {[sta::worst_slack_cmd min] >= 0 && ($slew_count == 0 || ![info exists eco(slew_buffer)])} {
-  puts "eco: hold met at every corner and no slew to mend, nothing changed"
-} else {
+# one round: slew mends, hold repair, sizing for setup, legalisation of the
+# new and resized cells, and the incremental route of every net they touch
+proc eco_round {stage slew_count} {
+  global block eco repair route rules
   # cells as they stand, to find what the repair touches
   set before [dict create]
   foreach inst [$block getInsts] {
@@ -144,6 +156,11 @@ if {[sta::worst_slack_cmd min] >= 0 && ($slew_count == 0 || ![info exists eco(sl
   # short is mended by sizing cells alone, which moves few wires
   if {[info exists eco(setup_sizing)]} {
     repair_timing -setup -sequence size -setup_margin $eco(setup_sizing)
+  }
+  # nets that the hold cells and sizing left over the slew limit, on the routed
+  # wires and the new nets' estimates, are mended before the route too
+  if {[info exists eco(slew_buffer)] && [sta::max_slew_violation_count] > 0} {
+    puts "eco: [mend_slew] nets mended for slew after the repairs"
   }
 
   # only new and resized cells move in legalisation
@@ -196,8 +213,31 @@ if {[sta::worst_slack_cmd min] >= 0 && ($slew_count == 0 || ![info exists eco(sl
   check_placement -verbose
 
   extract_parasitics -ext_model_file $rules -for_timing
-  report_corners eco_after
-  report_modes eco_after
+  report_corners $stage
+  report_modes $stage
+  puts "eco: [sta::max_slew_violation_count] pins over their slew limit after $stage"
+}
+
+# the stage is given the scan shift mode, which the repairs before routing never saw;
+# its setup misses are port budgets, so hold is mended here, and slew where routing
+# made wires longer than repair saw them
+set slew_count [sta::max_slew_violation_count]
+puts "eco: $slew_count pins over their slew limit"
+if {[sta::worst_slack_cmd min] >= 0 && ($slew_count == 0 || ![info exists eco(slew_buffer)])} {
+  puts "eco: hold met at every corner and no slew to mend, nothing changed"
+} else {
+  eco_round eco_after $slew_count
+  # the round's own route takes some nets round the congestion again, so the
+  # level may ask for more rounds while pins stay over their slew limit
+  set rounds [expr {[info exists eco(slew_rounds)] ? $eco(slew_rounds) : 1}]
+  for {set round 2} {$round <= $rounds} {incr round} {
+    set slew_count [sta::max_slew_violation_count]
+    if {$slew_count == 0 || ![info exists eco(slew_buffer)]} {
+      break
+    }
+    puts "eco: round $round, $slew_count pins over their slew limit after routing"
+    eco_round eco_after_$round $slew_count
+  }
 }
 
 save_stage

@@ -168,6 +168,12 @@ set eco(route_iterations) 12
 # 713 endpoints); a margin of 20 ps there took 15,217 cells for 10,317 scan
 # shift endpoints, most of which met, and was stopped (run top_route 14)
 set eco(hold_cells) $repair(hold_cells)
+# the ECO's own route took mended nets of the centre band round its congestion
+# again, and sign-off read 29 pins over 320 ps at SS, three of them within
+# 5 ps of it (run top_route 14): the ECO's repairs and mends aim at 280 ps, in
+# up to two rounds
+set eco(slew_target) 280
+set eco(slew_rounds) 2
 
 # layout stream, with macros that have no drawn view
 set gds(allow_empty) {fakeram* fakeregfile*}
