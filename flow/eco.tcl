@@ -104,8 +104,10 @@ proc mend_slew {} {
       puts "eco: $net_name is held as built, left as it is"
       continue
     }
-    # the trees are left as built: a resized tree buffer moves the skew that hold repair closed
-    if {$db_net ne "NULL" && [$db_net getSigType] eq "CLOCK"} {
+    # the trees are left as built, since a resized tree buffer moves the skew that
+    # hold repair closed, unless the level asks for their drivers to be sized too
+    set clock_net [expr {$db_net ne "NULL" && [$db_net getSigType] eq "CLOCK"}]
+    if {$clock_net && !([info exists ::eco(clock_sizing)] && $::eco(clock_sizing))} {
       puts "eco: $net_name is a clock net, left as it is"
       continue
     }
@@ -118,6 +120,10 @@ proc mend_slew {} {
           break
         }
       }
+    }
+    if {$clock_net && $stronger eq ""} {
+      puts "eco: $net_name is a clock net whose driver $master has no stronger kind, left as it is"
+      continue
     }
     if {$stronger ne ""} {
       replace_cell [get_full_name $cell] $stronger
