@@ -100,14 +100,18 @@ proc mend_slew {} {
     dict set mended [get_full_name $cell] 1
     set db_net [$::block findNet $net_name]
     set db_inst [$::block findInst [get_full_name $cell]]
-    if {($db_net ne "NULL" && [$db_net isDoNotTouch]) || ($db_inst ne "NULL" && [$db_inst isDoNotTouch])} {
+    # the trees are left as built, since a resized tree buffer moves the skew that
+    # hold repair closed, unless the level asks for their drivers to be sized too;
+    # that holds for the test clock's nets held as built as well, whose buffer is
+    # then sized in place and held again
+    set clock_net [expr {$db_net ne "NULL" && [$db_net getSigType] eq "CLOCK"}]
+    set clock_sizing [expr {$clock_net && [info exists ::eco(clock_sizing)] && $::eco(clock_sizing)}]
+    set held [expr {($db_net ne "NULL" && [$db_net isDoNotTouch]) || ($db_inst ne "NULL" && [$db_inst isDoNotTouch])}]
+    if {$held && !$clock_sizing} {
       puts "eco: $net_name is held as built, left as it is"
       continue
     }
-    # the trees are left as built, since a resized tree buffer moves the skew that
-    # hold repair closed, unless the level asks for their drivers to be sized too
-    set clock_net [expr {$db_net ne "NULL" && [$db_net getSigType] eq "CLOCK"}]
-    if {$clock_net && !([info exists ::eco(clock_sizing)] && $::eco(clock_sizing))} {
+    if {$clock_net && !$clock_sizing} {
       puts "eco: $net_name is a clock net, left as it is"
       continue
     }
@@ -125,7 +129,12 @@ proc mend_slew {} {
       puts "eco: $net_name is a clock net whose driver $master has no stronger kind, left as it is"
       continue
     }
-    if {$stronger ne ""} {
+    if {$stronger ne "" && $held} {
+      $db_inst setDoNotTouch 0
+      replace_cell [get_full_name $cell] $stronger
+      $db_inst setDoNotTouch 1
+      puts "eco: $net_name, held driver [get_full_name $cell] $master to $stronger"
+    } elseif {$stronger ne ""} {
       replace_cell [get_full_name $cell] $stronger
       puts "eco: $net_name, driver [get_full_name $cell] $master to $stronger"
     } else {
