@@ -176,9 +176,10 @@ set eco(slew_target) 280
 set eco(slew_rounds) 2
 # two core_clk tree nets in the band read 82.5 and 81.1 ps of slew at SS
 # against the clock paths' 80 ps (run top_route 15): a trunk of 274 um on a
-# BUFx12 and a leaf that routing took to 93 um; the ECO sizes such drivers up,
-# ahead of its hold repair, which then sees the new skew
-set eco(clock_sizing) 1
+# BUFx12 and a leaf that routing took to 93 um. Sizing such drivers in the ECO
+# (eco(clock_sizing), run top_route 16) cascaded: the larger inputs loaded the
+# nets above them to 138 ps at a trunk buffer, and eight data pins went over
+# their limit, so the trees stay as built
 
 # layout stream, with macros that have no drawn view
 set gds(allow_empty) {fakeram* fakeregfile*}
