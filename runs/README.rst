@@ -358,6 +358,42 @@ The commit is the one at HEAD when the run started. The RTL was edited while the
      - 401 (router), 0 after the ECO
      - 11107 (own check, FF netlist)
      - trees through the hierarchy, slew mended and setup sized in the ECO
+   * - `top_route <top_closure.rst>`_ 14
+     - 2026-12-25
+     - 066abe4 (65304f2 for the stopped first try)
+     - usw_top
+     - final, GDS; sign-off of placement, slack, electrical
+     - +24.9 (flow, SS, extracted)
+     - 0
+     - func +24.5 / +15.7 / +7.6 before the ECO; shift -46.4 (FF) before it, +9.1 after it
+     - 7764 (11705)
+     - 0 (router); 0 after the ECO
+     - not recorded
+     - estimates from the extraction rules at global route (676 hold buffers there), test clock's feed repeated, guides dropped; sign-off: 29 slew pins at SS
+   * - `top_route <top_closure.rst>`_ 15
+     - 2026-12-25
+     - 90761f6 (ECO and final on run 14's filled database); be1d3d2 reproduces it
+     - usw_top
+     - final, GDS, whole sign-off
+     - +39.1 (flow, SS, extracted)
+     - 0
+     - func +24.4 / +17.6 / +10.1, shift +24.4 / +17.6 / +10.1 (flow, SS / TT / FF)
+     - 7764 (11705)
+     - 0 (router); 0 after the ECO
+     - 10098 (own check, FF netlist)
+     - ECO aims at 280 ps of slew in two rounds: no signal pin over 320 ps in the flow
+   * - `top_route <top_closure.rst>`_ 16
+     - 2026-12-25
+     - 8f87444 (ECO and final on run 14's filled database)
+     - usw_top
+     - final, GDS
+     - +24.4 (flow, SS, extracted)
+     - 0
+     - func +23.5 / +17.5 / +10.1 (flow, SS / TT / FF)
+     - 7764 (11705)
+     - 0 (router); 0 after the ECO
+     - not recorded
+     - clock drivers sized in the ECO: 138.3 ps at a tree buffer's input, eight signal pins over 320 ps; dropped
 
 Pictures of the placed levels from runs B and 2:
 

@@ -213,3 +213,113 @@ crash was tried again and is the same (``__n (which is 642) >= this->size()
 (which is 399)``). The misses left are the slew and clock-pin transition on
 the centre band's routes, and 7.4 ps of shift-mode hold at FF on paths out
 of the partitions, each in ``signoff/pending``.
+
+Runs 14 to 16: estimates, the test clock's feed, placement check, slew
+=======================================================================
+
+Run 13's misses were traced to five causes, each read off its logs, its
+sign-off reports or a scratch session on its databases:
+
+hold buffers at global route
+  With the platform's wire values the estimates on run 13's global routes
+  put the core_clk tree at 593.7 ps of latency at SS, against 485.8 ps
+  extracted after routing; with the extraction rules read first they put
+  it at 485.3 ps. The 100 ps of phantom latency made the top's registers
+  capture late against the partitions' views, whose latency is fixed, and
+  the repair at global route added 9,355 hold buffers for misses that
+  extraction never shows.
+test clock's feed
+  The clock muxes stand 343 um from the scan_clk port along the band. One
+  wire from the port's buffer fed their first buffers: 482 ps of slew there
+  (run 13's worst slew pins), and 186 ps of delay, which the flow's timer
+  and sign-off's read 9.5 ps apart. That made most of the 8.7 ps between the
+  flow's shift-mode hold at FF (+1.3 ps) and sign-off's (-7.4 ps) on
+  u_port0/rq_bytes[89] to u_allocator.head_units[39].
+clock-pin slew at TT
+  The tree aimed its leaves at 61.6 ps at SS (the SDC's 80 ps clock-path
+  limit, scaled by the tree builder), and a leaf that routing detoured read
+  63.6 ps at TT against the specification's 60 ps.
+placement check
+  The open tool's check_placement stops with a vector range error only
+  while the two placement guides (dbRegion) stand over rows that the
+  partitions cut: on run 13's layout it stopped with both guides, passed
+  with both removed, and stopped again with every standard cell removed
+  but the guides kept only when the rows were cut. The guides steer
+  placement; all their members lay inside them.
+slew after the ECO
+  The ECO mended the nets over 320 ps and then routed again, and its own
+  route took other band nets round the congestion; its hold delay cells
+  (HB3xp67) drove 100 um wires at up to 387 ps.
+
+Fixes, each in its own commit:
+
+* the router hook reads the extraction rules before global routing, so
+  that estimates foretell extraction (``tools/route_hooks.tcl``);
+* ``cts(test_feed_step)`` 60 um: repeaters (BUFx12) along the feed from the
+  port's buffer to the muxes, five on this placement;
+* a tree hook bounds register clock pins at 60 ps slow, of which the tree
+  builder aims at four fifths (``tools/cts_hooks.tcl``);
+* the final stage counts each guide's members outside it (none) and removes
+  the guides before the layout is written;
+* the ECO repairs hold with the delay cells (``eco(hold_cells)``), aims
+  its slew mends and repairs at 280 ps (``eco(slew_target)``), mends again
+  after its hold repair and sizing, and takes a second round while pins
+  stay over (``eco(slew_rounds)``).
+
+Runs
+----
+
+Run 14 (commit 65304f2) tried a hold margin of 20 ps in the ECO: its hold
+repair put 15,217 cells on 10,317 shift-mode endpoints, most of them scan
+paths that met, and was to route 29,242 nets again. It was stopped. The
+second run 14 (commit 066abe4, margin 10 ps) went to GDS. Its global
+route needed 676 hold buffers (9,355 in run 13), with hold before repair at
+-16.0 ps at FF (-49.0 ps), and ended with 7,764 edges over capacity by
+11,705 tracks (8,553 and 13,288). Detailed routing left no violation (401
+in run 13), and the ECO 2,840 hold delay cells. Sign-off on it, with
+``--only slack,electrical,clocks,placement``, passed placement (4 of 4)
+and every setup and hold item (36 of 36, hold/shift/FF included; the check
+failed only on the then stale pending row), and read 29 pins over 320 ps
+at SS (worst 418.9 ps at ``_083690_/B``, a port3 output routed to 190 um
+over a 95 um span) and 2 at TT and FF; it was stopped in clocks.
+
+A test of ``repair_design -slew_margin 20`` in the ECO, on a copy of run
+14's filled database, buffered 163 nets, left 11 pins over after its route,
+most of them on its own new buffers, and took func setup at SS to -33.1 ps;
+it was not kept.
+
+Run 15 (commit 90761f6) redid the ECO and the final stage of run 14 with
+the 280 ps target, from run 14's filled database (the earlier stages are
+the same as run 14's). Round one mended 74 nets before and 27 after its
+repairs, added 2,881 hold delay cells and routed 4,566 nets again; round two
+mended 20 nets, added 398 cells and routed 705. The router ended with no
+violation. The final report shows no signal pin over 320 ps at SS, and two
+clock-path pins over 80 ps: 82.5 ps at ``clkbuf_leaf_3_core_clk/A`` (a
+274 um trunk on a BUFx12) and 81.1 ps at
+``u_crossbar.g_output[1].u_gate.u_icg/CLK`` (a leaf routed to 93 um over a
+34 um span).
+
+Run 16 (commit 8f87444) sized the drivers of clock nets over 80 ps in the
+ECO (``eco(clock_sizing)``, since removed). The larger buffers loaded the
+nets above them: the final read 138.3 ps at ``clkbuf_leaf_0_core_clk/A``
+and 97.6 ps at a trunk buffer's input, and eight data pins over 320 ps. The
+ECO was run again without it (commit be1d3d2; its result is checked
+against run 15 below).
+
+=========================================  =====================  =====================
+figure (flow's own timing)                 run 13                 run 15
+=========================================  =====================  =====================
+hold buffers at global route               9,355                  676
+global route overflow                      8,553 edges,           7,764 edges,
+                                           13,288 tracks          11,705 tracks
+router violations after detailed routing   401                    0
+hold cells in the ECO                      5,888 buffers          2,881 + 398 delay cells
+router violations after the ECO            0                      0
+func setup, SS / TT / FF                   +1.9 / +126.9 /        +39.1 / +146.4 /
+                                           +161.2 ps              +188.3 ps
+func hold, SS / TT / FF                    +28.4 / +17.9 /        +24.4 / +17.6 /
+                                           +9.8 ps                +10.1 ps
+shift hold after the ECO, SS / TT / FF     +18.1 / +12.6 / +1.3   +24.4 / +17.6 / +10.1
+signal pins over 320 ps at SS              18                     0
+clock-path pins over 80 ps at SS           3                      2
+=========================================  =====================  =====================
