@@ -323,3 +323,39 @@ shift hold after the ECO, SS / TT / FF     +18.1 / +12.6 / +1.3   +24.4 / +17.6 
 signal pins over 320 ps at SS              18                     0
 clock-path pins over 80 ps at SS           3                      2
 =========================================  =====================  =====================
+
+Own checks on run 15
+--------------------
+
+``make check-cells-top check-slew-top check-clocks-top check-timing-top
+check-util-top check-scan-top check-layout-top`` ran on run 15's final
+databases, at the lowest priority on two threads beside its sign-off (the
+cells check on the first run 15, whose databases are the same, byte for
+byte). Flat timing reads both netlists with their SPEF at each corner.
+
+.. code-block:: text
+
+   flat timing    func  setup +43.2 / +149.9 / +189.6 ps, hold +24.4 / +13.8 / +8.0 ps (SS / TT / FF)
+                  shift setup +145.5 / +301.0 / +394.5 ps, hold +24.4 / +13.8 / +6.7 ps
+   hold buffers   7,688 cells, 5.82% of standard-cell area (limit 7%); 1.76% out of
+                  the partitions, 2.84% at SRAM launch, 0.96% on scan shift
+   SLVT share     3.4% of 70,400 standard cells
+   core_clk       insertion 456.8 ps, skew 47.4 ps (top), 54.4 ps (both levels) at SS
+   cfg_clk        insertion 415.9 ps, skew 9.9 ps at SS
+   scan_clk       skew 47.4 ps (top), 67.3 ps (both levels) at SS, all 110,469 clock pins reached
+   scan shift     100 chains shifted through, 0 bits wrong
+   layout         setup +39.1 ps, hold +24.4 ps, 0 failed
+   clock slew     FAIL: core_clk 82.5 ps at clkbuf_leaf_3_core_clk/A and 81.1 ps at
+                  u_crossbar.g_output[1].u_gate.u_icg/CLK (SS); scan_clk 90.2 ps at
+                  clkbuf_leaf_2_scan_clk/A (SS, shift) and 82.6 ps (TT); register
+                  clock pins at most 61.2 ps at SS
+
+Against run 13 the flat shift-mode hold moved from -12.4 / -36.2 / -46.5 ps
+to +24.4 / +13.8 / +6.7 ps, and the hold buffers from 13.89% to 5.82% of
+cell area. The clock slew check was extended in this step from register
+clock pins to every pin of the trees, as the clock chapter's limit reads;
+on the partition of port_final 3 it then fails in shift mode at the test
+inputs of the core and receive clock muxes (142.9 ps at SS at
+``u_rx_clock.u_mux/A1``), which one wire from the input buffer at the
+scan_clk pin feeds across the partition. Both misses stand in
+``signoff/pending``.
