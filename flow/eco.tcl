@@ -57,10 +57,32 @@ extract_parasitics -ext_model_file $rules -for_timing
 report_corners eco_before
 report_modes eco_before
 
+# nets that case analysis holds constant in every mode still switch between
+# the modes, and sign-off reads their slew as any other's, so where the level
+# names such ports ({port value} in the shift mode), their case analysis is
+# released while slew is read
+proc with_released_cases {script} {
+  if {![info exists ::eco(released_cases)]} {
+    return [uplevel 1 $script]
+  }
+  foreach entry $::eco(released_cases) {
+    unset_case_analysis [get_ports [lindex $entry 0]]
+  }
+  set result [uplevel 1 $script]
+  foreach entry $::eco(released_cases) {
+    set_case_analysis [lindex $entry 1] [get_ports [lindex $entry 0]]
+  }
+  return $result
+}
+
+proc slew_count {} {
+  return [with_released_cases {sta::max_slew_violation_count}]
+}
+
 # pins over their slew limit on the routed wires
 proc slew_violators {} {
   sta::redirect_string_begin
-  report_check_types -max_slew -violators
+  with_released_cases {report_check_types -max_slew -violators}
   set text [sta::redirect_string_end]
   set found {}
   foreach line [split $text "\n"] {
@@ -174,7 +196,7 @@ proc eco_round {stage slew_count} {
   }
   # nets that the hold cells and sizing left over the slew limit, on the routed
   # wires and the new nets' estimates, are mended before the route too
-  if {[info exists eco(slew_buffer)] && [sta::max_slew_violation_count] > 0} {
+  if {[info exists eco(slew_buffer)] && [slew_count] > 0} {
     puts "eco: [mend_slew] nets mended for slew after the repairs"
   }
 
@@ -230,13 +252,13 @@ proc eco_round {stage slew_count} {
   extract_parasitics -ext_model_file $rules -for_timing
   report_corners $stage
   report_modes $stage
-  puts "eco: [sta::max_slew_violation_count] pins over their slew limit after $stage"
+  puts "eco: [slew_count] pins over their slew limit after $stage"
 }
 
 # the stage is given the scan shift mode, which the repairs before routing never saw;
 # its setup misses are port budgets, so hold is mended here, and slew where routing
 # made wires longer than repair saw them
-set slew_count [sta::max_slew_violation_count]
+set slew_count [slew_count]
 puts "eco: $slew_count pins over their slew limit"
 if {[sta::worst_slack_cmd min] >= 0 && ($slew_count == 0 || ![info exists eco(slew_buffer)])} {
   puts "eco: hold met at every corner and no slew to mend, nothing changed"
@@ -246,7 +268,7 @@ if {[sta::worst_slack_cmd min] >= 0 && ($slew_count == 0 || ![info exists eco(sl
   # level may ask for more rounds while pins stay over their slew limit
   set rounds [expr {[info exists eco(slew_rounds)] ? $eco(slew_rounds) : 1}]
   for {set round 2} {$round <= $rounds} {incr round} {
-    set slew_count [sta::max_slew_violation_count]
+    set slew_count [slew_count]
     if {$slew_count == 0 || ![info exists eco(slew_buffer)]} {
       break
     }

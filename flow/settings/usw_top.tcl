@@ -174,6 +174,11 @@ set eco(hold_cells) $repair(hold_cells)
 # up to two rounds
 set eco(slew_target) 280
 set eco(slew_rounds) 2
+# test_mode is held by case analysis in both modes (1 in shift), so no mode
+# timed the slew of its buffer tree, and sign-off read 361.9 ps on one of its
+# nets (a BUFx2 to 16 loads over 182 um, run top_route 15) where the flow read
+# 152.2 ps; its case analysis is released while the ECO reads slew
+set eco(released_cases) {{test_mode 1}}
 # two core_clk tree nets in the band read 82.5 and 81.1 ps of slew at SS
 # against the clock paths' 80 ps (run top_route 15): a trunk of 274 um on a
 # BUFx12 and a leaf that routing took to 93 um. Sizing such drivers in the ECO
