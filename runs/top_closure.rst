@@ -359,3 +359,50 @@ inputs of the core and receive clock muxes (142.9 ps at SS at
 ``u_rx_clock.u_mux/A1``), which one wire from the input buffer at the
 scan_clk pin feeds across the partition. Both misses stand in
 ``signoff/pending``.
+
+Whole sign-off of run 15, stopped after drc
+-------------------------------------------
+
+``signoff run signoff/usw_top.toml --record`` ran from a clone of be1d3d2
+on run 15's build from 13:18, beside the own checks above at the lowest
+priority. Cumulative times as the command printed them:
+
+.. code-block:: text
+
+   PASS  lock 0 s, size 75 s, structure 80 s, design 93 s, equiv 138 s, crossings 403 s,
+         rtl 884 s, bench 914 s (31 of 31), coverage 997 s, gatesim 1116 s, grid 1328 s,
+         mutants 1435 s, placement 1754 s (4 of 4), lvs 2011 s (7 of 7), parasitics 2464 s
+   FAIL  electrical   11 of 13 items passed, 2466 s
+         fail slew/func/SS: 15 pins over; worst rebuffer17/A 0.3619 ns (at most 0.32),
+              _062051_/B 0.3242 ns (at most 0.32)
+         fail slew/shift/SS: the same 15 pins
+   PASS  slack        36 of 36 items passed, 2472 s
+   PASS  corners, power 2553 s, drc 4526 s (3 of 3)
+
+All 15 pins lie on one net, ``net14``: a BUFx2 (``rebuffer14``) driving 16
+loads of the test_mode tree, among them the select and functional inputs of
+both clock muxes, over 182 um. Case analysis holds test_mode at 0 in the
+functional constraints and at 1 in the shift constraints, so no scene of
+the flow timed that net's transitions: the flow read 152.2 ps at
+``rebuffer17/A`` and 20 to 53 ps at the other loads, and with the case
+analysis released it reads 387.0 ps. Sign-off times the net's slew in both
+modes. The run was stopped at 14:37, after drc, so that the machine could
+take run 17's sign-off; exceptions, clocks, sdc, constrained, ir, routing,
+levels and goals were not run on run 15.
+
+Run 17
+------
+
+Run 17 (commit fe9a08b) redid the ECO and final stage of run 15 from the
+same filled database with test_mode's case analysis released while the ECO
+reads slew (``eco(released_cases)``). It was laid out in a copy of the
+build folder beside the sign-off above, at eight threads, and its final
+database, DEF, GDS, netlist and SPEF were then copied into the build
+folder. Round one found 174 pins over the 280 ps target (154 in run 15),
+mended 75 nets before and 27 after its repairs; round two left 6 pins over
+280 ps and none over 320 ps. With the case analysis released the flow reads
+248.3 ps at ``rebuffer17/A``. The final report reads func setup
++28.9 / +146.6 / +188.4 ps and hold +24.5 / +17.9 / +10.2 ps at
+SS / TT / FF, and shift hold +24.4 / +17.8 / +10.1 ps after the ECO; the
+router left no violation; the same two core_clk pins stand over 80 ps at
+SS (82.4 and 81.0 ps).
