@@ -394,6 +394,18 @@ The commit is the one at HEAD when the run started. The RTL was edited while the
      - 0 (router); 0 after the ECO
      - not recorded
      - clock drivers sized in the ECO: 138.3 ps at a tree buffer's input, eight signal pins over 320 ps; dropped
+   * - `top_route <top_closure.rst>`_ 17
+     - 2026-12-25
+     - fe9a08b (ECO and final on run 14's filled database)
+     - usw_top
+     - final, GDS, whole sign-off
+     - +28.9 (flow, SS, extracted); +33.0 (own flat timing)
+     - 0
+     - func +24.5 / +17.9 / +10.2, shift +24.4 / +17.8 / +10.1 (flow, SS / TT / FF)
+     - 7764 (11705)
+     - 0 (router); 0 after the ECO
+     - 10099 (own check, FF netlist)
+     - test_mode's case analysis released while the ECO reads slew: its tree's worst pin 248.3 ps (387.0 ps in run 15)
 
 Pictures of the placed levels from runs B and 2:
 
