@@ -139,10 +139,10 @@ only where the bump map is aligned to the strap grid, which holds for the
 Sign-off judges the static drop of each level alone: the partition from its
 M6 pins (0.5% of VDD) and the top from its M9 pins (1.4%), each strap fed
 along its whole length. The chip's own grid and bumps are therefore outside
-these figures. Run top_route 9 gave an estimated drop of 1.41% (9.87 mV) at
-one buffer macro of ``u_input_buffer3``, which misses the top's share and
-stands in the sign-off's pending list. The partition's drop passed in run
-port_final.
+these figures. Run top_route 17's sign-off reads 1.29% of VDD (9.06 mV) and
+1.23% of VSS at the top, within its share of 1.4% (run top_route 9 read
+1.41% at one buffer macro, before the macros' denser M5 straps). The
+partition's drop passed in run port_final 3.
 
 Reset sequence
 --------------
@@ -192,9 +192,10 @@ Shift runs at 100 MHz. The tester drives ``scan_in`` and samples
 ``scan_out`` with 4.0 ns of the 10 ns period outside the block each way,
 counted from the mean arrival of ``scan_clk`` at the top's registers, with
 0 ns of hold. Only the functional and shift modes are constrained, so
-capture on ``scan_clk`` is not timed. In run top_route 9 the project's flat
-timing found shift-mode hold misses on paths out of the partitions into the
-top's registers, and a capture pulse would meet the same skew. In functional
+capture on ``scan_clk`` is not timed. In run top_route 17 the project's flat
+timing across both levels meets shift-mode hold at every corner (+24.5,
++13.8 and +6.7 ps at SS, TT and FF), paths out of the partitions into the
+top's registers included, and a capture pulse meets the same skew. In functional
 operation ``test_mode`` and ``scan_en`` are low, and ``scan_en`` and
 ``scan_in`` change only while the functional clocks are stopped.
 
@@ -220,7 +221,7 @@ chain  domain        flops  inverting
 
 Chains 5 and 7 begin with the falling-edge receive registers, which take
 their first bit on the falling edge of ``scan_clk``. The top's own chains,
-from run top_route 9:
+from run top_route 9 (the stitching is the same in runs 13 to 17):
 
 ===================================  ============  ==============  =========
 chains                               domain        flops           inverting
@@ -235,7 +236,7 @@ The top's 13,805 flops fill eleven chains of at most 1,400 flops and one
 clock domain each, so chain 88 holds no flop, and ``scan_in[88]`` is buffered
 straight to ``scan_out[88]``. The ``cfg_clk`` divider register, clocked from
 ``core_clk``, ends chain 91. The project's shift simulation passed through all
-100 chains on the netlists of runs port_final and top_route 9.
+100 chains on the netlists of runs port_final 3 and top_route 17.
 
 Estimates
 ---------
