@@ -221,7 +221,7 @@ chain  domain        flops  inverting
 
 Chains 5 and 7 begin with the falling-edge receive registers, which take
 their first bit on the falling edge of ``scan_clk``. The top's own chains,
-from run top_route 9 (the stitching is the same in runs 13 to 17):
+from run top_route 9 (run top_route 17 gives the same lengths and inversions):
 
 ===================================  ============  ==============  =========
 chains                               domain        flops           inverting
