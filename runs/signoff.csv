@@ -18,17 +18,17 @@ usw_port,wire_length_um,200881
 usw_top,bench_commit_cycles,9
 usw_top,bench_frame_cycles,36
 usw_top,bench_line_share_pct,89.1
-usw_top,cell_area_um2,11107.1
+usw_top,cell_area_um2,10099.1
 usw_top,core_area_um2,189167
 usw_top,die_area_um2,191103
 usw_top,excepted_endpoints,28410
 usw_top,exceptions,14
-usw_top,hold_slack_ns,-0.007416
+usw_top,hold_slack_ns,0.008452
 usw_top,max_delays_ns,9.281
 usw_top,multicycles,3
 usw_top,period_ns,0.851
-usw_top,power_mw,339.597
-usw_top,setup_slack_ns,0.009096
+usw_top,power_mw,209.972
+usw_top,setup_slack_ns,0.034349
 usw_top,synth_cells,49960
 usw_top,timed_endpoints,80071
-usw_top,wire_length_um,1.3246e+06
+usw_top,wire_length_um,1.28152e+06

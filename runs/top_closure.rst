@@ -406,3 +406,41 @@ mended 75 nets before and 27 after its repairs; round two left 6 pins over
 SS / TT / FF, and shift hold +24.4 / +17.8 / +10.1 ps after the ECO; the
 router left no violation; the same two core_clk pins stand over 80 ps at
 SS (82.4 and 81.0 ps).
+
+Whole sign-off of run 17
+------------------------
+
+``signoff run signoff/usw_top.toml --record`` ran from a clone of fe9a08b on
+run 17's build from 14:41, in both modes, beside the own checks and
+``make handoff`` at the lowest priority on two threads. Cumulative times as
+the command printed them:
+
+.. code-block:: text
+
+   PASS  lock 0 s, size, structure, design, equiv 285 s (6 of 6), crossings 432 s,
+         bench 771 s (31 of 31), rtl 870 s, coverage 1036 s, gatesim 1106 s,
+         placement 1176 s (4 of 4), mutants 1502 s, grid 1542 s, lvs 2022 s (7 of 7),
+         power 2029 s (20 of 20), macros 2466 s (11 of 11), ir 2725 s (2 of 2),
+         electrical 2775 s (13 of 13), parasitics 2780 s, corners 2784 s,
+         slack 2785 s (36 of 36), drc 4178 s (3 of 3), exceptions 5716 s,
+         clocks 5716 s (13 of 13), sdc 5728 s (37 of 37), constrained 5800 s (19 of 19)
+   PASS  routing 6541 s (6 of 6), goals (2 of 2)
+   FAIL  levels       0 of 1 items passed
+         fail usw_port: no run of its own has judged this GDS
+   SIGNOFF FAIL usw_top (not signed off): 28 passed; failed: levels
+
+The IR drop reads VDD 1.29% (9.06 mV) and VSS 1.23% against the top's
+1.4%, with each net fed over its 26 pin shapes on M9. The exceptions check
+notes that the multicycle paths at constraints/usw_top.func.sdc lines 77
+and 78 need the project's proof or assertion; the assertion
+``a_outputs_held_on_cfg_edge`` in ``usw_top_reset``, on in every bench run, gives it.
+
+Every check of the top's own layout passes. The one failure, levels, is
+the partition's: its final stage was run again at the start of this work,
+since shared layout scripts had changed, and wrote a stream whose bytes
+differ from the one that run port_final 3's sign-off judged, while its DEF,
+LEF and timing views are the same byte for byte (a clean rebuild at fe9a08b
+gives them too); why the stream's bytes differ was not traced. The
+partition's whole sign-off on the current stream closes it. Figures:
+setup_slack_ns 0.034349, hold_slack_ns 0.008452, power_mw 209.97,
+cell_area_um2 10099, wire_length_um 1.2815e+06 (``runs/signoff.csv``).
