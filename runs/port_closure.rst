@@ -118,3 +118,37 @@ The times are the cumulative times that the command prints. The other
 checks (size, grid, structure, macros, design, crossings, equiv, parasitics,
 corners, coverage, exceptions, sdc, rtl) passed too. Sign-off's hold slack
 fell from +7.2 ps (port_final) to +4.3 ps, on the partition's own paths.
+
+Run port_final 4: the scan_clk feed
+-----------------------------------
+
+The project's clock slew check, once extended from register pins to every
+pin of the clock trees, read 142.9 ps at SS in shift mode at
+``u_rx_clock.u_mux/A1`` on port_final 3 (124.0 ps at TT, 115.5 ps at FF),
+against the 80 ps clock-path limit. The cause was one net: the scan_clk
+pin's input buffer, a BUFx3 at the north edge (62.5, 114.8 um), drove the
+test inputs of the receive, core and transmit clock muxes, which stand
+between (18, 14) and (69, 7) um, over 174.5 um of wire.
+
+The tree stage now turns that buffer into a BUFx12 (``cts(test_port_buffer)``)
+and puts BUFx12 repeaters at most 60 um apart on the way to the muxes
+(``cts(test_feed_step)``), the last at their centre, before the trees behind
+the muxes are aligned for the test clock. On this partition that is two
+repeaters on 102.9 um. The alignment then added 0, 1 and 5 buffers at the
+core, receive and transmit muxes, with the three trees' registers at 303.2,
+303.5 and 305.2 ps in test mode (302.4 ps as the latest before).
+
+Run port_final 4 is the whole partition flow at commit 38074b4's flow
+scripts, in a build folder of its own (4 min 49 s at 8 threads):
+
+.. code-block:: text
+
+   router violations   0 after detailed routing, 0 after the ECO
+   final (flow)        SS setup +81.2 ps, hold +25.8 / +14.2 / +8.0 ps (SS / TT / FF)
+   port_final 3        SS setup +80.0 ps, hold +25.1 / +13.8 / +7.9 ps
+   check_slew          shift scan_clk 61.2 / 48.9 / 47.1 ps (SS / TT / FF), limit 80 ps: pass
+                       func core_clk 61.2 ps, rx_clk 43.9 ps, tx_clk 27.5 ps at SS: pass
+
+Only the slew check was run on it. Its whole sign-off and the other own
+checks have not been run, so run port_final 3 stays the partition's signed-off
+layout, and release 1.0 is built from the scripts before this change.
