@@ -406,6 +406,18 @@ The commit is the one at HEAD when the run started. The RTL was edited while the
      - 0 (router); 0 after the ECO
      - 10099 (own check, FF netlist)
      - test_mode's case analysis released while the ECO reads slew: its tree's worst pin 248.3 ps (387.0 ps in run 15)
+   * - `port_final <port_closure.rst>`_ 4
+     - 2026-12-25
+     - 38074b4
+     - usw_port
+     - final, GDS (own clock slew check only)
+     - +81.2 (flow, SS, extracted)
+     - 0
+     - +25.8 / +14.2 / +8.0 (flow, SS / TT / FF)
+     - not recorded
+     - 0 (router); 0 after the ECO
+     - not recorded
+     - scan_clk feed: BUFx12 at the pin and two repeaters, worst clock-path slew 142.9 -> 61.2 ps (SS, shift)
 
 Pictures of the placed levels from runs B and 2:
 
