@@ -32,7 +32,8 @@ signoff:
 	$(foreach other,$(filter-out $(level),$(LEVELS)),cat $(call signoff_log,$(other)); )\
 	signoff run signoff/$($(level)_TOP).toml --record || status=1; ,\
 	{ signoff run signoff/$($(level)_TOP).toml --record >$(call signoff_log,$(level)) 2>&1 & pids="$$pids $$!"; }; ))\
-	$(MAKE) checks checks-selftest || status=1; \
+	$(MAKE) checks || status=1; \
+	$(MAKE) checks-selftest || status=1; \
 	exit $$status
 
 clean:
