@@ -27,7 +27,7 @@ usw_top,hold_slack_ns,0.008452
 usw_top,max_delays_ns,9.281
 usw_top,multicycles,3
 usw_top,period_ns,0.851
-usw_top,power_mw,209.972
+usw_top,power_mw,338.726
 usw_top,setup_slack_ns,0.034349
 usw_top,synth_cells,49960
 usw_top,timed_endpoints,80071
