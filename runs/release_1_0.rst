@@ -116,6 +116,40 @@ when ``checks`` failed, make stopped before the self-tests. They were run
 after with ``make checks-selftest`` on the same build (below). The target
 now runs them in a call of their own.
 
+Self-tests of the project's checks
+----------------------------------
+
+``make checks-selftest`` on the release build (1 min 19 s): each check, fed
+a bad input, fails with its own message, 13 of 13.
+
+.. code-block:: text
+
+   timing          check_timing: FAIL func setup slack 33.0 ps at SS, below 1000.0 ps
+   util            check_util: FAIL utilization 63.2% over 50%
+   channels        check_util: FAIL channel between u_port1 and u_port0 is 10.368 um, narrower than 20.0 um
+   clocks          check_clocks: FAIL core_clk skew 20.2 ps over 6 ps
+   cells           check_cells: FAIL SLVT share 2.1% over 1%
+   hold-area       check_cells: FAIL hold buffers take 3.79% of the standard-cell area, the budget is under 0%
+   slew            check_slew: FAIL 11752 clock pins of core_clk over 1 ps
+   chain-order     check_scan: FAIL chain 0 netlist order differs from the record
+   chain-length    check_scan: FAIL chain 1 1306 flops, over 1000
+   scan-shift      scan_tb: 1 chains do not shift their pattern through
+   xprop           xcheck_tb: 6 outputs of usw_top are unknown after reset
+   placement-site  check_layout: FAIL cells off their sites or rows (check_placement): 1 Site_alignment_failures
+   placement-notch check_layout: FAIL 1 standard cells lie in the notch
+
+Hand-off
+--------
+
+``make handoff`` on the same build wrote ``build/handoff`` in 378 s and
+exited 0: GDS, LEF, Liberty and SPEF at SS, TT and FF, the netlists with and
+without physical cells and the SDC of each mode, for both levels, the pin
+orders, and the hold and clock-tree reports of each level, mode and corner.
+Its list of views, written at commit 5d0eb39 with one file changed in the
+working tree (``runs/signoff.csv``, which ``--record`` had just written), is
+``doc/handoff_tables.rst``, regenerated from this folder with
+``make handoff-tables``.
+
 Beside the run
 --------------
 
