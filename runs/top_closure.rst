@@ -444,3 +444,41 @@ gives them too); why the stream's bytes differ was not traced. The
 partition's whole sign-off on the current stream closes it. Figures:
 setup_slack_ns 0.034349, hold_slack_ns 0.008452, power_mw 209.97,
 cell_area_um2 10099, wire_length_um 1.2815e+06 (``runs/signoff.csv``).
+
+Run 18: a bound on the tree's wires (second attempt at clock slew)
+------------------------------------------------------------------
+
+Cause read on run 17's final database: the two pins over 80 ps at SS
+outside leaves hang on trunk nets that one BUFx12 drives across the band,
+``clknet_1_0__f_core_clk`` (273.6 um routed, 234.4 um between its pins,
+three loads, 82.4 ps at ``clkbuf_leaf_3_core_clk/A``) and
+``clknet_4_1__f_scan_clk`` (241.1 um, 226.1 um, two loads, 86.6 ps at
+``clkbuf_leaf_2_scan_clk/A`` in shift mode). The third pin, a clock gate's
+at 81.0 ps, is on a leaf that routing detoured.
+
+Run 18 (commit 38074b4 with the top's settings in the working tree, the
+partition of run port_final 4) built the tree with no more than 200 um
+between two tree cells (``-distance_between_buffers``) and leaves bounded
+at 50 ps slow (an aim of 40 ps) for the detoured leaf. It went to GDS in a
+build folder of its own; its ECO was stopped once when release 1.0's
+sign-off began and run again from the filled database afterwards.
+
+.. code-block:: text
+
+   figure (flow's own timing)            run 17                 run 18
+   tree, largest slew at a register      51.6 ps                58.6 ps
+   longest trunk nets, routed            273.6 / 268.7 um       258.7 / 251.4 um
+   ECO, nets routed again (round one)    4,568                  7,382
+   ECO, pins over 280 ps after round 2   6                      26
+   final setup at SS                     +28.9 ps               +6.4 ps
+   final hold at SS / TT / FF            +24.5 / +17.9 / +10.2  +29.8 / +19.5 / +5.6 ps
+   own clock slew check, core_clk        82.4 ps (SS)           97.7 / 90.1 / 87.1 ps (SS / TT / FF)
+   own clock slew check, scan_clk        86.6 ps (SS, shift)    79.6 ps (SS, shift)
+
+The bound limits the way from a driver to each of its loads, not the wire
+of a net whose loads lie on both sides of it, so the trunk nets stayed
+about as long (``clknet_2_1__f_core_clk`` 258.7 um to three loads), and the
+worst core_clk pin, now ``clkbuf_2_0__f_core_clk/A``, got worse at every
+corner. The lower leaf aim gave more leaf buffers and a larger ECO, which
+cost 22.5 ps of setup. Both settings were dropped; the bound stays
+available as ``cts(buffer_distance)``, unset.
