@@ -418,6 +418,30 @@ The commit is the one at HEAD when the run started. The RTL was edited while the
      - 0 (router); 0 after the ECO
      - not recorded
      - scan_clk feed: BUFx12 at the pin and two repeaters, worst clock-path slew 142.9 -> 61.2 ps (SS, shift)
+   * - `top_route <top_closure.rst>`_ 18
+     - 2026-12-25
+     - 38074b4 (top settings in the working tree)
+     - usw_top
+     - final, GDS (own clock slew check only)
+     - +6.4 (flow, SS, extracted)
+     - 0
+     - +29.8 / +19.5 / +5.6 (flow, SS / TT / FF)
+     - not recorded
+     - 0 (router)
+     - not recorded
+     - bound of 200 um between tree cells and leaves at 50 ps: trunks stayed long, core_clk slew 97.7 ps at SS; dropped
+   * - `release 1.0 <release_1_0.rst>`_
+     - 2026-12-25
+     - 5d0eb39 (clean build)
+     - both
+     - final, GDS, whole sign-off at both levels (PASS, PASS), hand-off
+     - +34.3 (sign-off, top); +84.3 (sign-off, partition)
+     - 0
+     - +8.5 (sign-off, top); +4.3 (sign-off, partition)
+     - 7764 (11705)
+     - 0 (router); sign-off drc passed at both levels
+     - 10099 (top, sign-off); 6969 (partition, sign-off)
+     - the layouts of port_final 3 and top_route 17, rebuilt byte for byte in their DEF
 
 Pictures of the placed levels from runs B and 2:
 
