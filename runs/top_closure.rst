@@ -482,3 +482,58 @@ worst core_clk pin, now ``clkbuf_2_0__f_core_clk/A``, got worse at every
 corner. The lower leaf aim gave more leaf buffers and a larger ECO, which
 cost 22.5 ps of setup. Both settings were dropped; the bound stays
 available as ``cts(buffer_distance)``, unset.
+
+Runs 19 and 20: the top on the partition of run port_final 4
+------------------------------------------------------------
+
+Both runs went from synthesis to GDS at eight threads, each in a clone and
+build folder of its own, on the partition of run port_final 4 (scan_clk feed
+repeaters, ``port_closure.rst``).
+
+* Run 19 (commit 7770a1b): the top's settings of run 17. It shows what the
+  partition's change alone does at the top.
+* Run 20 (7770a1b with the tree step and top settings in the working tree,
+  the third attempt at the top's clock slew): after the tree is built, each
+  trunk net of up to four loads whose pins span over 150 um gets a copy of
+  its driver for each further load, beside the driver and on its input. It
+  copied the drivers of ``clknet_0_core_clk`` (190.5 um, 3 loads),
+  ``clknet_leaf_0_core_clk`` (191.1 um, 3 loads) and
+  ``clknet_4_1__f_scan_clk`` (230.1 um, 2 loads). After it no core_clk or
+  scan_clk trunk spans over 141 um at the tree stage.
+
+.. code-block:: text
+
+   figure                                 run 17          run 19            run 20
+   global route, setup / hold at SS       +9.3 / +26.0    +13.2 / +28.9     -1.1 / +28.2 ps
+   router violations, detailed route      0               412               0
+   router violations after the ECO        0               14                18
+   ECO, pins over 280 ps after round 2    6               21                3
+   final setup at SS                      +28.9           +69.2             +52.4 ps
+   final hold at SS / TT / FF             +24.5 / +17.9 / +10.2   +29.8 / +18.8 / +6.2   +28.4 / +18.4 / +10.2 ps
+   own clock slew check, worst at SS      82.4 (core_clk) 86.0 (12 pins)    94.0 ps (1 pin)
+                                          86.6 (scan_clk)
+   own clock slew check at TT / FF        pass            79.0 / 79.1       88.7 / 86.7 ps
+
+Run 17's global-route figure is the one its GR stage printed before the
+ECO; its final figures are those of release 1.0.
+
+In run 20 the trunk nets that failed before pass; the one pin over the
+limit is ``clkbuf_2_0_0__018655_/A`` on the divided clock's tree, on a
+net of four loads that spanned 146 um at the tree stage, under the 150 um at
+which drivers are copied, and was routed longer. In run 19 the worst pins
+are the inputs of two leaf buffers of the same tree (86.0 ps). The trees and
+their routes differ from run to run with small changes to the partition's
+views, and the centre band's routing leaves the ECO's router with 14 and 18
+violations where run 17's ECO had none.
+
+Neither run can stand: each leaves router violations. The flow went back to
+release 1.0's tree step, so that the committed scripts rebuild release 1.0's
+layouts; the code of both changes stays in the history (commits 38074b4 and
+the working tree of run 20, recorded here). The clock slew check stays open
+at the top after three attempts (runs 16, 18 and 20), with its best figure
+from run 17 (release 1.0): 82.4 ps (core_clk) and 86.6 ps (scan_clk, shift)
+at SS, TT and FF passing. The cause is the length of the trunk nets across
+the centre band, which the tree builder draws from one driver to loads on
+both sides of it, and the detours of the band's routing; the next attempt is
+copying drivers down to about 120 um of span together with room for the
+router in the band, judged on a run that routes with no violation.
