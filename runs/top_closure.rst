@@ -504,7 +504,7 @@ repeaters, ``port_closure.rst``).
 .. code-block:: text
 
    figure                                 run 17          run 19            run 20
-   global route, setup / hold at SS       +9.3 / +26.0    +13.2 / +28.9     -1.1 / +28.2 ps
+   global route, setup / hold at SS       -19.3 / +26.0   +13.2 / +28.9     -1.1 / +28.2 ps
    router violations, detailed route      0               412               0
    router violations after the ECO        0               14                18
    ECO, pins over 280 ps after round 2    6               21                3
@@ -514,8 +514,8 @@ repeaters, ``port_closure.rst``).
                                           86.6 (scan_clk)
    own clock slew check at TT / FF        pass            79.0 / 79.1       88.7 / 86.7 ps
 
-Run 17's global-route figure is the one its GR stage printed before the
-ECO; its final figures are those of release 1.0.
+Run 17's global route and detailed route are run 14's, whose filled
+database it took; its final figures are those of release 1.0.
 
 In run 20 the trunk nets that failed before pass; the one pin over the
 limit is ``clkbuf_2_0_0__018655_/A`` on the divided clock's tree, on a
