@@ -528,8 +528,9 @@ violations where run 17's ECO had none.
 
 Neither run can stand: each leaves router violations. The flow went back to
 release 1.0's tree step, so that the committed scripts rebuild release 1.0's
-layouts; the code of both changes stays in the history (commits 38074b4 and
-the working tree of run 20, recorded here). The clock slew check stays open
+layouts. The feed repeaters stay in the history (commit 38074b4); run 20's
+driver copies were run from a working tree and not committed, and are
+described above. The clock slew check stays open
 at the top after three attempts (runs 16, 18 and 20), with its best figure
 from run 17 (release 1.0): 82.4 ps (core_clk) and 86.6 ps (scan_clk, shift)
 at SS, TT and FF passing. The cause is the length of the trunk nets across
