@@ -442,6 +442,30 @@ The commit is the one at HEAD when the run started. The RTL was edited while the
      - 0 (router); sign-off drc passed at both levels
      - 10099 (top, sign-off); 6969 (partition, sign-off)
      - the layouts of port_final 3 and top_route 17, rebuilt byte for byte in their DEF
+   * - `top_route <top_closure.rst>`_ 19
+     - 2026-12-25
+     - 7770a1b
+     - usw_top
+     - final, GDS (own clock slew check only)
+     - +69.2 (flow, SS, extracted)
+     - 0
+     - +29.8 / +18.8 / +6.2 (flow, SS / TT / FF)
+     - not recorded
+     - 412 (router); 14 after the ECO
+     - not recorded
+     - run 17's settings on the partition of port_final 4: router violations left; clock slew 86.0 ps at SS
+   * - `top_route <top_closure.rst>`_ 20
+     - 2026-12-25
+     - 7770a1b (tree step and top settings in the working tree)
+     - usw_top
+     - final, GDS (own clock slew check only)
+     - +52.4 (flow, SS, extracted)
+     - 0
+     - +28.4 / +18.4 / +10.2 (flow, SS / TT / FF)
+     - not recorded
+     - 0 (router); 18 after the ECO
+     - not recorded
+     - trunk drivers copied over 150 um: trunks pass, one divided-clock pin 94.0 ps at SS; router violations left
 
 Pictures of the placed levels from runs B and 2:
 
