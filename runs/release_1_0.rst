@@ -156,7 +156,11 @@ Beside the run
 The partition's sign-off ran beside the top's layout, as ``make signoff``
 now schedules it. While the top's sign-off ran its first 11 minutes, a
 layout trial of the next change (run top_route 18) was routing beside it;
-it was then stopped, and nothing else ran beside the top's sign-off.
+it was then stopped, and nothing else ran beside the top's sign-off. That
+trial's ECO was started again at 20:32, and ran beside the last six minutes
+of the own checks and beside ``make handoff``. The self-tests, the layout
+picture and ``make handoff-tables`` ran on the release build after
+``make handoff``, beside layout runs 19 and 20.
 
 Open at release 1.0
 -------------------
