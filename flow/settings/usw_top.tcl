@@ -105,6 +105,17 @@ set cts(buffers) {BUFx4_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12_ASAP7_75t_SL}
 set cts(root_buffer) BUFx12_ASAP7_75t_SL
 set cts(wire_layer) M5
 set cts(max_skew) 40
+# trunk nets of run top_route 17 ran 274 um (core_clk) and 241 um (scan_clk)
+# from one BUFx12 to two or three loads, and gave 82.4 and 86.6 ps of slew at
+# SS at the leaf buffers that they drive, over the clock paths' 80 ps; a bound
+# on the way between tree cells (run top_route 18) left them as long, since it
+# bounds the way from the driver to each load. Copies of the driver for each
+# further load of trunks over 150 um (run top_route 20) cured those, but a
+# divided-clock net of four loads over 146 um read 94.0 ps after routing: a
+# trunk net of up to four loads over 120 um gets a copy of its driver for each
+# further load
+set cts(clone_span) 120
+set cts(clone_loads) 4
 set cts(macro_clock_pins) {fakeregfile_128x64/wclk fakeregfile_128x64/rclk}
 # each memory clock pin (25 fF) gets a leaf buffer of its own: hung on a register
 # leaf, two to six of them slowed its registers' clock edge to 250 ps at TT
