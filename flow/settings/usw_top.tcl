@@ -174,6 +174,17 @@ set eco(setup_sizing) 5
 set eco(slew_buffer) BUFx6f_ASAP7_75t_L
 # the ECO's routing stops after 12 rounds, since a few violations swap back and forth
 set eco(route_iterations) 12
+# leaf nets that routing takes round the band's congestion: clknet_leaf_93 of
+# core_clk's tree behind its mux, a BUFx8 to 16 loads over 77.6 um, was routed
+# over 157.3 um and read 89.4 ps at SS against the clock paths' 80 ps (run
+# top_route 21); a leaf net over 70 ps after routing is split in the ECO,
+# where at most 400 clock sinks hang below it (a split of the divided clock's
+# root on run top_route 20's database moved half its tree, and hold at TT and
+# FF fell to -16.9 and -34.0 ps), and where its driver's input reads at most
+# 60 ps, since the copy's input joins the net above
+set eco(clock_slew) 70
+set eco(clock_split_sinks) 400
+set eco(clock_split_input) 60
 # the ECO's hold repair takes the delay cells that the repair after the tree
 # has, in place of strings of buffers (run top_route 13 put 5,888 buffers on
 # 713 endpoints); a margin of 20 ps there took 15,217 cells for 10,317 scan
