@@ -466,6 +466,42 @@ The commit is the one at HEAD when the run started. The RTL was edited while the
      - 0 (router); 18 after the ECO
      - not recorded
      - trunk drivers copied over 150 um: trunks pass, one divided-clock pin 94.0 ps at SS; router violations left
+   * - `top_route <top_closure.rst>`_ 21
+     - 2026-12-26
+     - 570a902 (tree step and top settings of c7aa23f in the working tree)
+     - usw_top
+     - final, GDS (own clock slew check only)
+     - +19.3 (flow, SS, extracted)
+     - 0
+     - +28.9 / +17.7 / +10.1 (flow, SS / TT / FF)
+     - 9087 (13836)
+     - 0 (router); 0 after the ECO
+     - not recorded
+     - trunk drivers copied over 120 um: trunks pass; one detoured leaf net 89.4 ps at SS (16 pins); partition sign-off PASS in the same build
+   * - `top_route <top_closure.rst>`_ 22
+     - 2026-12-26
+     - c7aa23f (ECO and top settings in the working tree)
+     - usw_top
+     - ECO and final again on run 21's filled database
+     - +25.1 (flow, SS, extracted)
+     - 0
+     - +29.5 / +18.2 / +10.0 (flow, SS / TT / FF)
+     - as run 21
+     - 0 after the ECO
+     - not recorded
+     - slow leaves split in the ECO: the detoured leaf passes; a second-round split left 90.1 ps at SS (2 pins)
+   * - `top_route <top_closure.rst>`_ 23
+     - 2026-12-26
+     - c7aa23f (558434b's ECO and top settings in the working tree)
+     - usw_top
+     - ECO and final again on run 21's filled database
+     - +19.1 (flow, SS, extracted)
+     - 0
+     - +29.4 / +18.1 / +8.9 (flow, SS / TT / FF)
+     - as run 21
+     - 0 after the ECO
+     - not recorded
+     - splits in the first round alone: own clock slew check passes at every corner (76.8 ps at SS)
 
 Pictures of the placed levels from runs B and 2:
 

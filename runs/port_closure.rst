@@ -152,3 +152,23 @@ scripts, in a build folder of its own (4 min 49 s at 8 threads):
 Only the slew check was run on it. Its whole sign-off and the other own
 checks have not been run, so run port_final 3 stays the partition's signed-off
 layout, and release 1.0 is built from the scripts before this change.
+
+Whole sign-off of port_final 4
+------------------------------
+
+The layout of port_final 4 was built again, byte for byte in every stage's
+stamp, in the build folder of run top_route 21 (commit c7aa23f's tree step,
+which holds the same feed repeaters), and its whole sign-off was run there
+without ``--record``, beside that top's layout (``-j 6``, 4,809 s):
+
+.. code-block:: text
+
+   SIGNOFF PASS usw_port: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+   PASS  lvs 247 s, equiv 351 s, macros 354 s, crossings 435 s, parasitics / electrical 1716 s,
+         slack 1718 s (36 of 36), corners 1718 s, exceptions 2688 s, clocks 2689 s (16 of 16),
+         sdc 2692 s, constrained 2725 s, power 2739 s, routing 2820 s, bench 2823 s,
+         coverage 2936 s, ir 3174 s, rtl 3201 s, drc 3676 s, gatesim 4244 s, mutants 4809 s,
+         goals, record
+
+The feed repeaters therefore stand in the flow from commit c7aa23f on, and
+release 1.1 is built with them.

@@ -538,3 +538,126 @@ the centre band, which the tree builder draws from one driver to loads on
 both sides of it, and the detours of the band's routing; the next attempt is
 copying drivers down to about 120 um of span together with room for the
 router in the band, judged on a run that routes with no violation.
+
+Runs 21 and 22: copies at 120 um and slow leaves split in the ECO (fourth attempt)
+-------------------------------------------------------------------------------
+
+Run 21 went from synthesis to GDS at eight threads on the flow of commit
+c7aa23f (partition of port_final 4, top trunk nets of up to four loads over
+120 um get a copy of their driver for each further load). Its working tree
+also held two ECO additions that stayed idle in it: a split of slow clock
+leaves (unset) and a clean-up route (not reached, since the ECO's own route
+ended with no violation).
+
+The tree step copied the drivers of seven trunk nets: ``clknet_0_core_clk``
+(190.5 um), ``clknet_3_0__f_core_clk`` (140.6 um),
+``clknet_leaf_0_core_clk`` (191.1 um), ``clknet_0__018655_`` (134.8 um),
+``clknet_2_0_0__018655_`` (146.0 um, the net of run 20's 94.0 ps pin),
+``clknet_4_0__f_scan_clk`` (123.8 um) and ``clknet_4_1__f_scan_clk``
+(230.1 um).
+
+.. code-block:: text
+
+   figure                                   run 21
+   global route overflow                    13,280 tracks (tightest gcell 136% at (303.2, 130.0) um)
+   global route, setup / hold at SS         -110.3 / +28.6 ps
+   router violations, detailed route        0 (1,545 s)
+   router violations after the ECO          0 (ECO 1,155 s)
+   flow, shift mode before the ECO, hold    -61.1 / -55.5 / -56.1 ps (SS / TT / FF)
+   final setup at SS                        +19.3 ps
+   final hold at SS / TT / FF               +28.9 / +17.7 / +10.1 ps
+   own clock slew check, SS                 16 pins over 80 ps, worst 89.4 ps at clkbuf_macro_17/A
+   own clock slew check, TT / FF            pass
+   partition's own clock slew check         not run here (port_final 4: 61.2 ps)
+
+The global route's worst setup path (``u_probe.select[5]`` to
+``u_probe.loaded``, -110.3 ps) ran through nets that the incremental global
+route after hold repair had taken round the band's congestion (the
+incremental route of 19 nets left an overflow of 21,624 tracks before it
+rerouted the nets around them); detailed routing brought it to -14.0 ps in
+the functional mode, and the ECO's sizing to +19.3 ps.
+
+Every trunk net now reads under 80 ps (``clknet_0__018655_`` 76.6 ps with its
+three copies on it). All 16 pins over the limit hang on one leaf net,
+``clknet_leaf_93__018655_``: a BUFx8 to 16 loads (nine leaf buffers, four
+memory leaf buffers, three clock gates) whose pins span 77.6 um and whose
+route ran 157.3 um round the band's congestion.
+
+The partition's whole sign-off on this build (the layout of port_final 4)
+gave SIGNOFF PASS (``port_closure.rst``).
+
+Trials of the ECO on run 20's filled database
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Two ECO additions were tried on run 20's filled database, at four threads,
+with the outputs written beside the run's own:
+
+* Clean-up route: the nets named by the ECO's 18 remaining violations and
+  every net on a standard cell within 2 um of them (1,058 nets) were taken
+  up and routed again with the router's full count of rounds. The route
+  ended with 2,324 violations, and a second round (7,827 nets) with 10,192.
+  The clean-up was dropped.
+* Split of every clock net over 70 ps after routing, trunks included: the
+  copy of the divided clock's root driver moved the arrival of half that
+  tree, and after the route hold read -16.9 ps at TT and -34.0 ps at FF in
+  shift mode, and the root net 137.4 ps. The trial was stopped in its
+  second round, and the split limited to nets with at most 400 clock sinks
+  below them.
+
+Run 22: slow leaves split in the ECO
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Run 22 ran the ECO and final stages again on run 21's filled database (copied
+into a build folder of its own, eight threads), with leaf nets over 70 ps
+after routing split in the ECO: a copy of the driver beside it, on the same
+input, takes the loads beyond their median along the longer side of their
+spread. The first round split ``clknet_leaf_10__018655_`` (70.5 ps, 391 sinks
+below), ``clknet_leaf_11__018655_`` (71.2 ps, 199), ``clknet_leaf_93__018655_``
+(88.7 ps, 206) and ``clknet_leaf_104__018655_`` (73.7 ps, 78); the second
+split ``clknet_4_5__f__018655_`` (76.1 ps, 199).
+
+.. code-block:: text
+
+   figure                                   run 21                      run 22
+   router violations after the ECO          0                           0
+   final setup at SS                        +19.3 ps                    +25.1 ps
+   final hold at SS / TT / FF               +28.9 / +17.7 / +10.1 ps    +29.5 / +18.2 / +10.0 ps
+   own clock slew check, SS                 89.4 ps (16 pins)           90.1 ps (2 pins)
+   own clock slew check, TT / FF            pass                        86.6 / 86.2 ps (2 pins)
+   partition's own clock slew check         -                           pass (every corner)
+
+``clknet_leaf_93__018655_`` and its loads pass in run 22. The two pins over
+the limit are the inputs of ``clkbuf_4_5__f__018655_`` and of its copy from
+the second round: the copy's input joined the net above, whose wire was
+routed again through the band. The split is therefore made in the first
+round alone, and only where the driver's input reads at most 60 ps.
+
+Run 23: splits in the first round alone
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Run 23 is run 22 again at commit 558434b's ECO and settings: the split is made
+in the ECO's first round alone, and only where the driver's input reads at
+most 60 ps (on run 21's filled database, eight threads). The first round
+split the same four leaf nets as run 22 (the divided clock's root net, at
+76.5 ps with 69.6 ps at its driver's input and 1,784 sinks below, and
+``clknet_leaf_102__018655_``, 577 sinks below, were left as they were); the
+second round mended data slew and hold only.
+
+.. code-block:: text
+
+   figure                                   run 21            run 22            run 23
+   router violations after the ECO          0                 0                 0
+   ECO, pins over the slew targets after    18                22                5
+     round 2 (280 ps data, 80 ps clock)
+   final setup at SS                        +19.3 ps          +25.1 ps          +19.1 ps
+   final hold at SS / TT / FF               +28.9 / +17.7 /   +29.5 / +18.2 /   +29.4 / +18.1 /
+                                            +10.1 ps          +10.0 ps          +8.9 ps
+   own clock slew check, SS / TT / FF       89.4 / pass /     90.1 / 86.6 /     76.8 / 72.2 /
+                                            pass ps           86.2 ps           71.7 ps
+
+Run 23 passes the project's clock slew check at every corner in both modes:
+core_clk (and scan_clk in shift mode) reads at most 76.8 ps at SS, at
+``clkbuf_2_0_0__018655__copy_2/A``, one of the tree step's copies on the
+divided clock's root net; cfg_clk reads 60.9 ps. The partition, the same as
+port_final 4, reads 61.2 ps. Commit 558434b holds this flow, and release 1.1
+is built from it.
