@@ -509,6 +509,6 @@ Pictures of the placed levels from runs B and 2:
 
 .. image:: usw_top_place.png
 
-Picture of the routed partition from run port_final 3:
+Picture of the routed partition from run port_final 4, whose final DEF release 1.1 rebuilt byte for byte (the top's routed picture, of run top_route 23 and release 1.1 alike, is in the README):
 
 .. image:: usw_port_route.png
