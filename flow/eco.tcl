@@ -168,150 +168,6 @@ proc mend_slew {} {
   return [dict size $mended]
 }
 
-proc is_buffer {inst} {
-  return [regexp {^(BUF|INV)} [[$inst getMaster] getName]]
-}
-
-# clock sinks below a net, through buffers and inverters: register, gate,
-# memory and block clock pins
-proc sinks_below {net} {
-  set count 0
-  set pending [list $net]
-  set seen [dict create]
-  while {[llength $pending] > 0} {
-    set pending [lassign $pending current]
-    if {[dict exists $seen [$current getName]]} {
-      continue
-    }
-    dict set seen [$current getName] 1
-    foreach iterm [$current getITerms] {
-      if {![$iterm isInputSignal]} {
-        continue
-      }
-      set inst [$iterm getInst]
-      if {![is_buffer $inst]} {
-        incr count
-        continue
-      }
-      foreach output [$inst getITerms] {
-        if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
-          lappend pending [$output getNet]
-        }
-      }
-    }
-  }
-  return $count
-}
-
-# leaf nets of the clock trees whose loads read over eco(clock_slew) ps on the
-# routed wires, each with its worst load's slew; nets with more than
-# eco(clock_split_sinks) sinks below them, nets of one load and those held as
-# built are named and left as they are, as are nets whose driver's input
-# reads over eco(clock_split_input) ps, since the copy's input joins that net:
-# a trunk split in the ECO moved the arrival of half a tree, and hold at TT and
-# FF fell to -16.9 and -34.0 ps after the route (on run top_route 20's
-# database)
-proc slow_clock_nets {} {
-  set found {}
-  if {![info exists ::eco(clock_slew)]} {
-    return $found
-  }
-  foreach net [$::block getNets] {
-    if {[$net getSigType] ne "CLOCK" || [$net isSpecial]} {
-      continue
-    }
-    set sta_net [get_nets -quiet [string map {\[ \\[ \] \\]} [$net getName]]]
-    if {$sta_net eq ""} {
-      continue
-    }
-    set worst 0
-    foreach pin [get_pins -quiet -of_objects $sta_net -filter "direction == input"] {
-      set slew [get_property $pin slew_max]
-      if {[string is double -strict $slew] && $slew > $worst} {
-        set worst $slew
-      }
-    }
-    if {$worst <= $::eco(clock_slew)} {
-      continue
-    }
-    set driver ""
-    set loads 0
-    foreach iterm [$net getITerms] {
-      if {[$iterm isOutputSignal]} {
-        set driver $iterm
-      } elseif {[$iterm isInputSignal]} {
-        incr loads
-      }
-    }
-    set sinks [sinks_below $net]
-    # the copy's input joins the net above, whose wire is routed again too
-    set input_slew 0
-    if {$driver ne ""} {
-      set input_pin [get_pins -quiet -of_objects [get_cells -quiet [string map {\[ \\[ \] \\]} [[$driver getInst] getName]]] -filter "direction == input"]
-      foreach pin $input_pin {
-        set slew [get_property $pin slew_max]
-        if {[string is double -strict $slew] && $slew > $input_slew} {
-          set input_slew $slew
-        }
-      }
-    }
-    if {$driver eq "" || $loads < 2 || $sinks > $::eco(clock_split_sinks) || $input_slew > $::eco(clock_split_input)
-        || ![string match BUF* [[[$driver getInst] getMaster] getName]]
-        || [$net isDoNotTouch] || [[$driver getInst] isDoNotTouch]} {
-      puts [format "eco: clock net %s reads %.1f ps (%d loads, %d sinks below, %.1f ps at its driver's input), left as it is" \
-        [$net getName] $worst $loads $sinks $input_slew]
-      continue
-    }
-    puts [format "eco: clock net %s, %d sinks below" [$net getName] $sinks]
-    lappend found [list $net $driver $worst]
-  }
-  return $found
-}
-
-# each such net is split: a copy of its driver beside it, on the same input,
-# takes the loads beyond their median along the longer side of their spread,
-# so that each half hangs on half the wire and half the pins. Returns the
-# nets whose loads moved, whose wires are then routed again
-proc split_clock_nets {nets} {
-  set changed {}
-  foreach entry $nets {
-    lassign $entry net driver worst
-    set inst [$driver getInst]
-    set loads {}
-    foreach iterm [$net getITerms] {
-      if {[$iterm isInputSignal]} {
-        set box [$iterm getBBox]
-        lappend loads [list $iterm [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
-      }
-    }
-    set xs [lmap load $loads {lindex $load 1}]
-    set ys [lmap load $loads {lindex $load 2}]
-    set dx [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
-    set dy [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
-    set axis [expr {$dx >= $dy ? 1 : 2}]
-    set loads [lsort -integer -index $axis $loads]
-    set half [expr {[llength $loads] / 2}]
-    set index [incr ::clock_splits]
-    set copy [odb::dbInst_create $::block [$inst getMaster] "[$inst getName]_split_$index"]
-    set copy_net [odb::dbNet_create $::block "[$net getName]_split_$index"]
-    $copy_net setSigType CLOCK
-    [$copy findITerm A] connect [[$inst findITerm A] getNet]
-    [$copy findITerm Y] connect $copy_net
-    foreach load [lrange $loads $half end] {
-      set iterm [lindex $load 0]
-      $iterm disconnect
-      $iterm connect $copy_net
-    }
-    lassign [$inst getLocation] x y
-    $copy setLocation $x $y
-    $copy setPlacementStatus PLACED
-    lappend changed $net $copy_net
-    puts [format "eco: clock net %s reads %.1f ps: %d of its %d loads on %s" \
-      [$net getName] $worst [expr {[llength $loads] - $half}] [llength $loads] [$copy getName]]
-  }
-  return $changed
-}
-
 # one round: slew mends, hold repair, sizing for setup, legalisation of the
 # new and resized cells, and the incremental route of every net they touch
 proc eco_round {stage slew_count} {
@@ -326,14 +182,6 @@ proc eco_round {stage slew_count} {
   global_route -start_incremental
   if {$slew_count > 0 && [info exists eco(slew_buffer)]} {
     puts "eco: [mend_slew] nets mended for slew"
-  }
-  # clock nets that routing made slow are split ahead of the hold repair,
-  # which then sees their new arrivals; in the first round alone, since a
-  # split in the second (run top_route 22) rerouted the net above a trunk
-  # buffer of the band and left its input at 90.1 ps
-  set split_nets {}
-  if {$stage eq "eco_after"} {
-    set split_nets [split_clock_nets [slow_clock_nets]]
   }
   # the level may give the ECO delay cells and a margin of its own for hold
   if {[info exists eco(hold_cells)]} {
@@ -369,9 +217,6 @@ proc eco_round {stage slew_count} {
 
   # wires of every net on a new, resized or moved cell are routed again
   set touched [dict create]
-  foreach net $split_nets {
-    dict set touched $net 1
-  }
   foreach inst [$block getInsts] {
     set name [$inst getName]
     set now [list [[$inst getMaster] getName] {*}[$inst getLocation]]
@@ -415,8 +260,7 @@ proc eco_round {stage slew_count} {
 # made wires longer than repair saw them
 set slew_count [slew_count]
 puts "eco: $slew_count pins over their slew limit"
-if {[sta::worst_slack_cmd min] >= 0 && ($slew_count == 0 || ![info exists eco(slew_buffer)])
-    && [llength [slow_clock_nets]] == 0} {
+if {[sta::worst_slack_cmd min] >= 0 && ($slew_count == 0 || ![info exists eco(slew_buffer)])} {
   puts "eco: hold met at every corner and no slew to mend, nothing changed"
 } else {
   eco_round eco_after $slew_count

@@ -105,17 +105,6 @@ set cts(buffers) {BUFx4_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12_ASAP7_75t_SL}
 set cts(root_buffer) BUFx12_ASAP7_75t_SL
 set cts(wire_layer) M5
 set cts(max_skew) 40
-# trunk nets of run top_route 17 ran 274 um (core_clk) and 241 um (scan_clk)
-# from one BUFx12 to two or three loads, and gave 82.4 and 86.6 ps of slew at
-# SS at the leaf buffers that they drive, over the clock paths' 80 ps; a bound
-# on the way between tree cells (run top_route 18) left them as long, since it
-# bounds the way from the driver to each load. Copies of the driver for each
-# further load of trunks over 150 um (run top_route 20) cured those, but a
-# divided-clock net of four loads over 146 um read 94.0 ps after routing: a
-# trunk net of up to four loads over 120 um gets a copy of its driver for each
-# further load
-set cts(clone_span) 120
-set cts(clone_loads) 4
 set cts(macro_clock_pins) {fakeregfile_128x64/wclk fakeregfile_128x64/rclk}
 # each memory clock pin (25 fF) gets a leaf buffer of its own: hung on a register
 # leaf, two to six of them slowed its registers' clock edge to 250 ps at TT
@@ -174,17 +163,6 @@ set eco(setup_sizing) 5
 set eco(slew_buffer) BUFx6f_ASAP7_75t_L
 # the ECO's routing stops after 12 rounds, since a few violations swap back and forth
 set eco(route_iterations) 12
-# leaf nets that routing takes round the band's congestion: clknet_leaf_93 of
-# core_clk's tree behind its mux, a BUFx8 to 16 loads over 77.6 um, was routed
-# over 157.3 um and read 89.4 ps at SS against the clock paths' 80 ps (run
-# top_route 21); a leaf net over 70 ps after routing is split in the ECO,
-# where at most 400 clock sinks hang below it (a split of the divided clock's
-# root on run top_route 20's database moved half its tree, and hold at TT and
-# FF fell to -16.9 and -34.0 ps), and where its driver's input reads at most
-# 60 ps, since the copy's input joins the net above
-set eco(clock_slew) 70
-set eco(clock_split_sinks) 400
-set eco(clock_split_input) 60
 # the ECO's hold repair takes the delay cells that the repair after the tree
 # has, in place of strings of buffers (run top_route 13 put 5,888 buffers on
 # 713 endpoints); a margin of 20 ps there took 15,217 cells for 10,317 scan
