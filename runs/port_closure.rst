@@ -170,5 +170,9 @@ without ``--record``, beside that top's layout (``-j 6``, 4,809 s):
          coverage 2936 s, ir 3174 s, rtl 3201 s, drc 3676 s, gatesim 4244 s, mutants 4809 s,
          goals, record
 
-The feed repeaters therefore stand in the flow from commit c7aa23f on, and
-release 1.1 is built with them.
+The feed repeaters stood in the flow at commits c7aa23f and 558434b, and
+release 1.1 was built with them; its partition passed sign-off again. The
+top of that release failed sign-off (``release_1_1.rst``), so the flow went
+back to release 1.0's scripts at commit 21b885b, and the partition of
+release 1.0 (run port_final 3) stays the one that the committed scripts
+build.

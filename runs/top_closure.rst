@@ -660,4 +660,32 @@ core_clk (and scan_clk in shift mode) reads at most 76.8 ps at SS, at
 ``clkbuf_2_0_0__018655__copy_2/A``, one of the tree step's copies on the
 divided clock's root net; cfg_clk reads 60.9 ps. The partition, the same as
 port_final 4, reads 61.2 ps. Commit 558434b holds this flow, and release 1.1
-is built from it.
+was built from it: its top failed sign-off on signal slew and the project's
+skew check (below and ``release_1_1.rst``), and the flow went back to
+release 1.0's scripts at commit 21b885b.
+
+Clock skew on runs 21 and 23
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The project's clock check, run on both layouts, finds the top's own sinks
+over the 60 ps skew budget at SS, where release 1.0 read 47.4 ps:
+
+.. code-block:: text
+
+   figure (own clock check, SS)             release 1.0       run 21            run 23
+   core_clk, top's registers                409.1 - 456.4     399.0 - 456.0     394.9 - 462.1 ps
+   core_clk, buffer macros                  -                 409.4 - 472.3     413.0 - 465.0 ps
+   core_clk skew among the top's sinks      47.4 ps           73.3 ps           70.1 ps
+   scan_clk skew (shift), top / levels      47.4 / 65.5 ps    73.3 ps (top)     70.1 / 75.8 ps
+   core_clk skew at TT / FF                 44.5 / 44.5 ps    not run           52.5 / 44.4 ps
+
+In run 21, before any ECO split, the latest sink is a memory's read clock
+(``u_input_buffer2.g_ram[1]``, 472.3 ps), whose own leaf buffer hangs on the
+detoured leaf ``clknet_leaf_93__018655_``; the registers alone span 57.0 ps.
+In run 23 the earliest registers (394.9 ps) hang below the ECO's split of
+``clknet_leaf_10__018655_``, and the latest (462.1 ps) on the crossbar's
+gated input 7. The tree step's copies are made after the tree builder has
+balanced the tree, so the copied branches, each with a lighter load, run
+ahead of the rest, and a split leaf's half does the same. Both changes
+therefore need the branches balanced again after them; that has not been
+tried yet.
