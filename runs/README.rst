@@ -502,6 +502,18 @@ The commit is the one at HEAD when the run started. The RTL was edited while the
      - 0 after the ECO
      - not recorded
      - splits in the first round alone: own clock slew check passes at every corner (76.8 ps at SS)
+   * - `release 1.1 <release_1_1.rst>`_
+     - 2026-12-26
+     - 558434b (clean build)
+     - both
+     - final, GDS, whole sign-off at both levels (partition PASS; top electrical FAIL, its run not ended when recorded)
+     - +19.1 (flow, SS, extracted); sign-off slack 36 of 36 at the top
+     - 0
+     - +29.4 / +18.1 / +8.9 (flow, SS / TT / FF)
+     - 9087 (13836)
+     - 0 (router); sign-off drc passed at both levels
+     - 10158 (top, own check); 6964 (partition, sign-off)
+     - layouts of port_final 4 and top_route 23, byte for byte; top fails electrical (signal slew, 4 pins at SS) and the own skew check; flow back to release 1.0's
 
 Pictures of the placed levels from runs B and 2:
 
@@ -509,6 +521,6 @@ Pictures of the placed levels from runs B and 2:
 
 .. image:: usw_top_place.png
 
-Picture of the routed partition from run port_final 4, whose final DEF release 1.1 rebuilt byte for byte (the top's routed picture, of run top_route 23 and release 1.1 alike, is in the README):
+Picture of the routed partition from run port_final 3 (release 1.0's partition):
 
 .. image:: usw_port_route.png
