@@ -506,10 +506,10 @@ The commit is the one at HEAD when the run started. The RTL was edited while the
      - 2026-12-26
      - 558434b (clean build)
      - both
-     - final, GDS, whole sign-off at both levels (partition PASS; top electrical FAIL, its run not ended when recorded)
-     - +19.1 (flow, SS, extracted); sign-off slack 36 of 36 at the top
+     - final, GDS, whole sign-off at both levels (PASS, FAIL: electrical)
+     - +30.9 (sign-off, top); +85.3 (sign-off, partition)
      - 0
-     - +29.4 / +18.1 / +8.9 (flow, SS / TT / FF)
+     - +6.8 (sign-off, top); +7.5 (sign-off, partition)
      - 9087 (13836)
      - 0 (router); sign-off drc passed at both levels
      - 10158 (top, own check); 6964 (partition, sign-off)

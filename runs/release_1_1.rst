@@ -16,8 +16,7 @@ Verdicts
 .. code-block:: text
 
    usw_port   SIGNOFF PASS usw_port: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
-   usw_top    no verdict yet when this record was written; electrical failed (below),
-              and routing, levels, goals and record had not ended
+   usw_top    SIGNOFF FAIL usw_top (not signed off): 28 passed; failed: electrical; not applicable: frozen, antenna, rebuilt, faults, record
 
 The partition passes its whole sign-off in both modes at every corner. The
 top fails it: its electrical check reads signal slew over the 320 ps limit
@@ -32,8 +31,9 @@ at four pins in both modes,
 
 The ECO's second round had left 5 pins over its own 280 ps target on these
 routes (runs top_route 23 and this build alike), where release 1.0's left 6
-and none reached 320 ps at sign-off. Every other check of the top that had
-ended passed, slack (36 of 36), clocks (13 of 13), drc, lvs and ir among them.
+and none reached 320 ps at sign-off. Every other check of the top passed,
+slack (36 of 36), clocks (13 of 13), drc, lvs, ir, routing and levels among
+them.
 Of the project's own checks, the clock slew check passes at both levels and
 the clock check fails at the top on skew (below).
 
@@ -46,8 +46,9 @@ partition's layout differs from release 1.0's only in its scan_clk feed.
 Timeline
 --------
 
-``make signoff`` started at 03:10; the top's sign-off was still running its
-routing check at 06:26, when this record was written.
+``make signoff`` started at 03:10; the top's sign-off ended at 06:33. The
+project's own checks, which ``make signoff`` runs after it, had not ended
+when this record was written.
 
 .. code-block:: text
 
@@ -55,9 +56,8 @@ routing check at 06:26, when this record was written.
    top flow, synthesis to final stage           about 87 min: tree 107 s, global route 243 s,
                                                 detailed route 2,257 s, ECO 1,646 s, final 344 s
    partition sign-off                           2,861 s, beside the top's layout
-   top sign-off                                 from 04:38, alone once the partition's had ended;
-                                                constrained ended at 5,977 s
-   own checks and self-tests                    had not started
+   top sign-off                                 6,963 s, from 04:38, alone once the partition's had ended
+   own checks and self-tests                    not ended when recorded
 
 Beside the run (the top's detailed route and ECO were slower than in run 23
 for it): until 03:50 the ECO and final stages of run top_route 23, then that
@@ -79,15 +79,17 @@ Each check's cumulative time, as the command prints it:
    N/A   frozen, antenna (the kit has no antenna rules), rebuilt, levels (no hardened block
          below it), faults, record (16 figures written to runs/signoff.csv)
 
-   usw_top (ended so far)
+   usw_top
    PASS  lock 0 s, size 94 s, structure 100 s, design 111 s (14 of 14), equiv 187 s (6 of 6),
          placement 297 s (4 of 4), crossings 470 s, bench 1044 s (31 of 31), rtl 1090 s,
          coverage 1131 s, gatesim 1235 s (22 of 22), lvs 2143 s (7 of 7), mutants 2209 s,
          power 2405 s (20 of 20), grid 2580 s (7 of 7), parasitics 3046 s, macros 3047 s (11 of 11),
          corners 3051 s, slack 3052 s (36 of 36), ir 3293 s, drc 4781 s (3 of 3),
-         exceptions 5899 s, clocks 5900 s (13 of 13), sdc 5912 s (37 of 37), constrained 5977 s
+         exceptions 5899 s, clocks 5900 s (13 of 13), sdc 5912 s (37 of 37), constrained 5977 s,
+         routing 6963 s (6 of 6), levels 0 s, goals 0 s (2 of 2)
    FAIL  electrical 3047 s (7 of 13)
-   N/A   frozen, antenna
+   N/A   frozen, antenna, rebuilt, faults, record (17 figures written to runs/signoff.csv of the
+         release's clone; the committed runs/signoff.csv keeps release 1.0's, the standing release)
 
 Figures
 -------
@@ -99,7 +101,12 @@ Sign-off's figures, as ``--record`` wrote them to ``runs/signoff.csv``:
    usw_port  synth_cells=32574 die_area_um2=11636 cell_area_um2=6963.63 wire_length_um=200215
              power_mw=16.0876 setup_slack_ns=0.085315 hold_slack_ns=0.007492
              (IR drop 0.173% of the supply, 1.211 mV, in the report)
-   usw_top   not yet written (the run had not ended)
+   usw_top   synth_cells=49960 die_area_um2=1.91103e+05 core_area_um2=1.89167e+05 cell_area_um2=10158.2
+             wire_length_um=1.28923e+06 power_mw=338.961 period_ns=0.851
+             setup_slack_ns=0.030898 hold_slack_ns=0.00682 timed_endpoints=80071
+             (in the report: setup func +30.9 / +171.6 / +213.2 ps, hold func +29.3 / +17.4 / +6.8 ps,
+             shift setup +69.4 ps and hold +24.5 / +17.4 / +8.8 ps at SS / TT / FF; IR drop 1.296%,
+             9.07 mV)
 
 The project's own checks had not run on the release build when this record
 was written. Their figures below are from run top_route 23's build (``make
