@@ -46,9 +46,9 @@ partition's layout differs from release 1.0's only in its scan_clk feed.
 Timeline
 --------
 
-``make signoff`` started at 03:10; the top's sign-off ended at 06:33. The
-project's own checks, which ``make signoff`` runs after it, had not ended
-when this record was written.
+``make signoff`` started at 03:10; the top's sign-off ended at 06:33 and the
+project's own checks at 06:43. Their self-tests, which ``make signoff`` runs
+last, had not ended when this record was written.
 
 .. code-block:: text
 
@@ -57,7 +57,7 @@ when this record was written.
                                                 detailed route 2,257 s, ECO 1,646 s, final 344 s
    partition sign-off                           2,861 s, beside the top's layout
    top sign-off                                 6,963 s, from 04:38, alone once the partition's had ended
-   own checks and self-tests                    not ended when recorded
+   own checks                                   about 10 min; self-tests not ended when recorded
 
 Beside the run (the top's detailed route and ECO were slower than in run 23
 for it): until 03:50 the ECO and final stages of run top_route 23, then that
@@ -108,10 +108,9 @@ Sign-off's figures, as ``--record`` wrote them to ``runs/signoff.csv``:
              shift setup +69.4 ps and hold +24.5 / +17.4 / +8.8 ps at SS / TT / FF; IR drop 1.296%,
              9.07 mV)
 
-The project's own checks had not run on the release build when this record
-was written. Their figures below are from run top_route 23's build (``make
-checks`` there), whose final DEFs are the same bytes as the release's at both
-levels:
+The project's own checks (``make checks``) on the release build; every
+judged line of their logs equals that of run top_route 23's build, whose final
+DEFs are the same bytes:
 
 .. code-block:: text
 
