@@ -176,11 +176,71 @@ set tree_options {}
 if {[info exists ::env(CTS_HOOKS)] && [file exists $::env(CTS_HOOKS)]} {
   source $::env(CTS_HOOKS)
 }
+# the longest wire between two cells of the tree, where the level bounds it
+if {[info exists cts(buffer_distance)]} {
+  lappend tree_options -distance_between_buffers $cts(buffer_distance)
+}
 clock_tree_synthesis -buf_list $cts(buffers) -root_buf $cts(root_buffer) -max_skew $cts(max_skew) {*}$tree_options
 
 foreach iterm $test_loads {
   $iterm connect $test_net
   puts "cts: [[$iterm getInst] getName]/[[$iterm getMTerm] getName] back on $test_clock at its root"
+}
+
+# a trunk net of the tree (at most cts(clone_loads) loads) whose pins span more
+# than cts(clone_span) um gets a copy of its driver for each load after the
+# first; the copies stand beside the driver, on the same input, and each
+# drives one load, so that no pin of the trunk hangs on the whole span's wire
+if {[info exists cts(clone_span)]} {
+  set microns [$block getDbUnitsPerMicron]
+  set clone_nets {}
+  foreach net [$block getNets] {
+    if {[$net getSigType] ne "CLOCK" || [llength [$net getBTerms]] > 0} {
+      continue
+    }
+    set driver ""
+    set loads {}
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver $iterm
+      } elseif {[$iterm isInputSignal]} {
+        lappend loads $iterm
+      }
+    }
+    if {$driver eq "" || [llength $loads] < 2 || [llength $loads] > $cts(clone_loads)} {
+      continue
+    }
+    if {![string match BUF* [[[$driver getInst] getMaster] getName]]} {
+      continue
+    }
+    set box [$net getTermBBox]
+    set span [expr {double([$box dx] + [$box dy]) / $microns}]
+    if {$span > $cts(clone_span)} {
+      lappend clone_nets [list $net $driver $loads $span]
+    }
+  }
+  foreach entry $clone_nets {
+    lassign $entry net driver loads span
+    set inst [$driver getInst]
+    set input_net [[$inst findITerm A] getNet]
+    lassign [$inst getLocation] x y
+    set index 0
+    foreach load [lrange $loads 1 end] {
+      incr index
+      set copy [odb::dbInst_create $block [$inst getMaster] "[$inst getName]_copy_$index"]
+      set copy_net [odb::dbNet_create $block "[$net getName]_copy_$index"]
+      $copy_net setSigType CLOCK
+      [$copy findITerm A] connect $input_net
+      [$copy findITerm Y] connect $copy_net
+      $load disconnect
+      $load connect $copy_net
+      $copy setLocation $x $y
+      $copy setPlacementStatus PLACED
+    }
+    puts [format "cts: %s spans %.1f um to %d loads: %d copies of %s beside it" \
+      [$net getName] $span [llength $loads] $index [$inst getName]]
+  }
+  detailed_placement
 }
 
 # the port drives one strong buffer beside it, which drives the tree's root and
@@ -207,9 +267,13 @@ if {[llength $test_loads] > 0 && [info exists cts(test_port_buffer)]} {
 
 # where the muxes stand far from the port, their feed wire gets repeaters at
 # most cts(test_feed_step) um apart along the way, so that no clock pin sees
-# the slew of one long wire; the muxes then hang on the last of them
-if {[llength $test_loads] > 0 && [info exists cts(test_feed_step)]} {
-  set feed_net [[lindex $test_loads 0] getNet]
+# the slew of one long wire; the muxes then hang on the last of them. Where the
+# loads stand apart (end_at_loads), the last repeater stands at their centre,
+# so that the branches to them start there
+proc feed_repeaters {test_clock loads {end_at_loads 0}} {
+  set block $::block
+  set microns [$block getDbUnitsPerMicron]
+  set feed_net [[lindex $loads 0] getNet]
   set feed_driver ""
   foreach iterm [$feed_net getITerms] {
     if {[$iterm isOutputSignal]} {
@@ -225,23 +289,28 @@ if {[llength $test_loads] > 0 && [info exists cts(test_feed_step)]} {
   }
   set to_x 0
   set to_y 0
-  foreach iterm $test_loads {
+  foreach iterm $loads {
     lassign [pin_location $iterm] x y
     set to_x [expr {$to_x + $x}]
     set to_y [expr {$to_y + $y}]
   }
-  set to_x [expr {$to_x / [llength $test_loads]}]
-  set to_y [expr {$to_y / [llength $test_loads]}]
+  set to_x [expr {$to_x / [llength $loads]}]
+  set to_y [expr {$to_y / [llength $loads]}]
   set span_x [expr {$to_x - $from_x}]
   set span_y [expr {$to_y - $from_y}]
   set distance [expr {abs($span_x) + abs($span_y)}]
-  set count [expr {int(ceil(double($distance) / ($cts(test_feed_step) * $microns))) - 1}]
-  set master [[ord::get_db] findMaster $cts(test_feed_buffer)]
+  set count [expr {int(ceil(double($distance) / ($::cts(test_feed_step) * $microns))) - 1}]
+  set spaces [expr {$count + 1}]
+  if {$end_at_loads} {
+    incr count
+    set spaces $count
+  }
+  set master [[ord::get_db] findMaster $::cts(test_feed_buffer)]
   set core [$block getCoreArea]
   set previous $feed_net
   for {set index 1} {$index <= $count} {incr index} {
     # along x first, then y, at even steps
-    set along [expr {double($distance) * $index / ($count + 1)}]
+    set along [expr {double($distance) * $index / $spaces}]
     if {$along <= abs($span_x)} {
       set x [expr {$from_x + ($span_x < 0 ? -$along : $along)}]
       set y $from_y
@@ -260,12 +329,38 @@ if {[llength $test_loads] > 0 && [info exists cts(test_feed_step)]} {
     $buffer setPlacementStatus PLACED
     set previous $net
   }
-  foreach iterm $test_loads {
+  foreach iterm $loads {
     $iterm disconnect
     $iterm connect $previous
   }
   puts [format "cts: %d repeaters on the %.1f um from %s's feed to its muxes" \
     [expr {max($count, 0)}] [expr {double($distance) / $microns}] $test_clock]
+}
+if {[llength $test_loads] > 0 && [info exists cts(test_feed_step)]} {
+  feed_repeaters $test_clock $test_loads
+}
+
+# a level whose test clock has no tree of its own (cts(align) alone) reaches
+# the clock muxes' test inputs from the port's input buffer; where
+# cts(test_feed_step) is set, that buffer becomes cts(test_port_buffer) and the
+# feed gets repeaters as above, before the trees behind the muxes are aligned
+if {![info exists cts(test_clock)] && [info exists cts(align)] && [info exists cts(test_feed_step)]} {
+  lassign $cts(align) align_clock align_value align_feeds
+  set align_loads {}
+  foreach feed $align_feeds {
+    lassign [split [lindex $feed 0] /] inst_name pin_name
+    lappend align_loads [[$block findInst $inst_name] findITerm $pin_name]
+  }
+  set feed_net [[lindex $align_loads 0] getNet]
+  foreach iterm [$feed_net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      set inst [$iterm getInst]
+      set master [[ord::get_db] findMaster $cts(test_port_buffer)]
+      puts "cts: [$inst getName] on $align_clock's feed, [[$inst getMaster] getName], becomes [$master getName]"
+      $inst swapMaster $master
+    }
+  }
+  feed_repeaters $align_clock $align_loads 1
 }
 
 # a memory pin's load is that of a whole leaf of registers, so where the level names a

@@ -168,6 +168,328 @@ proc mend_slew {} {
   return [dict size $mended]
 }
 
+proc is_buffer {inst} {
+  return [regexp {^(BUF|INV)} [[$inst getMaster] getName]]
+}
+
+# clock sinks below a net, through buffers and inverters: register, gate,
+# memory and block clock pins
+proc sinks_below {net} {
+  set count 0
+  set pending [list $net]
+  set seen [dict create]
+  while {[llength $pending] > 0} {
+    set pending [lassign $pending current]
+    if {[dict exists $seen [$current getName]]} {
+      continue
+    }
+    dict set seen [$current getName] 1
+    foreach iterm [$current getITerms] {
+      if {![$iterm isInputSignal]} {
+        continue
+      }
+      set inst [$iterm getInst]
+      if {![is_buffer $inst]} {
+        incr count
+        continue
+      }
+      foreach output [$inst getITerms] {
+        if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+          lappend pending [$output getNet]
+        }
+      }
+    }
+  }
+  return $count
+}
+
+# leaf nets of the clock trees whose loads read over eco(clock_slew) ps on the
+# routed wires, each with its worst load's slew; nets with more than
+# eco(clock_split_sinks) sinks below them, nets of one load and those held as
+# built are named and left as they are, as are nets whose driver's input
+# reads over eco(clock_split_input) ps, since the copy's input joins that net:
+# a trunk split in the ECO moved the arrival of half a tree, and hold at TT and
+# FF fell to -16.9 and -34.0 ps after the route (on run top_route 20's
+# database)
+proc slow_clock_nets {} {
+  set found {}
+  if {![info exists ::eco(clock_slew)]} {
+    return $found
+  }
+  foreach net [$::block getNets] {
+    if {[$net getSigType] ne "CLOCK" || [$net isSpecial]} {
+      continue
+    }
+    set sta_net [get_nets -quiet [string map {\[ \\[ \] \\]} [$net getName]]]
+    if {$sta_net eq ""} {
+      continue
+    }
+    set worst 0
+    foreach pin [get_pins -quiet -of_objects $sta_net -filter "direction == input"] {
+      set slew [get_property $pin slew_max]
+      if {[string is double -strict $slew] && $slew > $worst} {
+        set worst $slew
+      }
+    }
+    if {$worst <= $::eco(clock_slew)} {
+      continue
+    }
+    set driver ""
+    set loads 0
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver $iterm
+      } elseif {[$iterm isInputSignal]} {
+        incr loads
+      }
+    }
+    set sinks [sinks_below $net]
+    # the copy's input joins the net above, whose wire is routed again too
+    set input_slew 0
+    if {$driver ne ""} {
+      set input_pin [get_pins -quiet -of_objects [get_cells -quiet [string map {\[ \\[ \] \\]} [[$driver getInst] getName]]] -filter "direction == input"]
+      foreach pin $input_pin {
+        set slew [get_property $pin slew_max]
+        if {[string is double -strict $slew] && $slew > $input_slew} {
+          set input_slew $slew
+        }
+      }
+    }
+    if {$driver eq "" || $loads < 2 || $sinks > $::eco(clock_split_sinks) || $input_slew > $::eco(clock_split_input)
+        || ![string match BUF* [[[$driver getInst] getMaster] getName]]
+        || [$net isDoNotTouch] || [[$driver getInst] isDoNotTouch]} {
+      puts [format "eco: clock net %s reads %.1f ps (%d loads, %d sinks below, %.1f ps at its driver's input), left as it is" \
+        [$net getName] $worst $loads $sinks $input_slew]
+      continue
+    }
+    puts [format "eco: clock net %s, %d sinks below" [$net getName] $sinks]
+    lappend found [list $net $driver $worst]
+  }
+  return $found
+}
+
+# each such net is split: a copy of its driver beside it, on the same input,
+# takes the loads beyond their median along the longer side of their spread,
+# so that each half hangs on half the wire and half the pins. Returns the
+# nets whose loads moved, whose wires are then routed again
+proc split_clock_nets {nets} {
+  set changed {}
+  foreach entry $nets {
+    lassign $entry net driver worst
+    set inst [$driver getInst]
+    set loads {}
+    foreach iterm [$net getITerms] {
+      if {[$iterm isInputSignal]} {
+        set box [$iterm getBBox]
+        lappend loads [list $iterm [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+      }
+    }
+    set xs [lmap load $loads {lindex $load 1}]
+    set ys [lmap load $loads {lindex $load 2}]
+    set dx [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
+    set dy [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+    set axis [expr {$dx >= $dy ? 1 : 2}]
+    set loads [lsort -integer -index $axis $loads]
+    set half [expr {[llength $loads] / 2}]
+    set index [incr ::clock_splits]
+    set copy [odb::dbInst_create $::block [$inst getMaster] "[$inst getName]_split_$index"]
+    set copy_net [odb::dbNet_create $::block "[$net getName]_split_$index"]
+    $copy_net setSigType CLOCK
+    [$copy findITerm A] connect [[$inst findITerm A] getNet]
+    [$copy findITerm Y] connect $copy_net
+    foreach load [lrange $loads $half end] {
+      set iterm [lindex $load 0]
+      $iterm disconnect
+      $iterm connect $copy_net
+    }
+    lassign [$inst getLocation] x y
+    $copy setLocation $x $y
+    $copy setPlacementStatus PLACED
+    lappend changed $net $copy_net
+    puts [format "eco: clock net %s reads %.1f ps: %d of its %d loads on %s" \
+      [$net getName] $worst [expr {[llength $loads] - $half}] [llength $loads] [$copy getName]]
+  }
+  return $changed
+}
+
+# clock tree balance after routing
+# the trunk copies of the tree step and the splits above speed up the branches
+# that they drive, and the routed wires move whole branches against the tree
+# builder's estimate: on release 1.1's top the branches of two trunk copies
+# came 20 ps ahead of the other half of core_clk's tree and the skew among the
+# top's own sinks read 70.1 ps at SS (limit 60). Each entry of
+# eco(clock_balance), {pin window step}, names the pin that drives a tree, the
+# spread that its sinks may take, and the delay of one eco(clock_balance_buffer)
+# in front of a tree cell; branches whose earliest sink comes more than the
+# window before the tree's latest get that buffer at their top, as high in the
+# tree as their latest sink allows. Registers on the pin's own net are
+# clock-generation points and stay out, as do the partitions' clock pins, whose
+# registers the views time
+
+# clock cells through which a tree goes on, and the pin that carries it
+proc tree_input {inst} {
+  set master [[$inst getMaster] getName]
+  if {[regexp {^(BUF|INV)} $master]} {
+    return [$inst findITerm A]
+  }
+  if {[regexp {^ICG} $master]} {
+    return [$inst findITerm CLK]
+  }
+  return NULL
+}
+
+proc tree_output {inst} {
+  foreach iterm [$inst getITerms] {
+    if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} {
+      return [$iterm getNet]
+    }
+  }
+  return NULL
+}
+
+# {earliest latest} arrival of the sinks below a net, in ps; each tree cell's
+# own figures go into the dict named by cells_var
+proc branch_arrivals {net cells_var} {
+  upvar 1 $cells_var cells
+  set least Inf
+  set most -Inf
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} {
+      continue
+    }
+    set inst [$iterm getInst]
+    if {[[$inst getMaster] isBlock]} {
+      continue
+    }
+    set input [tree_input $inst]
+    if {$input ne "NULL" && [$input getNet] eq $net} {
+      set output [tree_output $inst]
+      if {$output eq "NULL"} {
+        continue
+      }
+      lassign [branch_arrivals $output cells] low high
+      dict set cells [$inst getName] [list $inst $low $high]
+    } else {
+      set name "[$inst getName]/[[$iterm getMTerm] getName]"
+      set pin [get_pins -quiet [string map {\[ \\[ \] \\]} $name]]
+      if {$pin eq ""} {
+        continue
+      }
+      set arrival [get_property $pin arrival_max_rise]
+      if {![string is double -strict $arrival]} {
+        continue
+      }
+      set low $arrival
+      set high $arrival
+    }
+    set least [expr {min($least, $low)}]
+    set most [expr {max($most, $high)}]
+  }
+  return [list $least $most]
+}
+
+# one buffer in front of a tree cell, beside it; returns the nets it changed
+proc delay_ahead {inst} {
+  set input [tree_input $inst]
+  set above [$input getNet]
+  set master [[ord::get_db] findMaster $::eco(clock_balance_buffer)]
+  set index [incr ::clock_balance_buffers]
+  set buffer [odb::dbInst_create $::block $master clkbuf_eco_balance_$index]
+  set net [odb::dbNet_create $::block clknet_eco_balance_$index]
+  $net setSigType CLOCK
+  [$buffer findITerm A] connect $above
+  $input disconnect
+  $input connect $net
+  [$buffer findITerm Y] connect $net
+  lassign [$inst getLocation] x y
+  $buffer setLocation $x $y
+  $buffer setPlacementStatus PLACED
+  return [list $above $net]
+}
+
+# with measure_only set, the trees are measured and the number of them over
+# their window returned; otherwise the nets changed are returned. Arrivals are
+# read in the ECO's own mode, the test clock's: below the clock muxes its
+# trees are the functional clocks' own
+proc balance_clock_trees {{measure_only 0}} {
+  set changed {}
+  set over 0
+  if {![info exists ::eco(clock_balance)]} {
+    return [expr {$measure_only ? 0 : $changed}]
+  }
+  foreach entry $::eco(clock_balance) {
+    lassign $entry pin_name window step
+    lassign [split $pin_name /] inst_name term_name
+    set inst [$::block findInst $inst_name]
+    if {$inst eq "NULL" || [$inst findITerm $term_name] eq "NULL" || [[$inst findITerm $term_name] getNet] eq "NULL"} {
+      puts "eco: FAIL clock balance pin $pin_name not found"
+      exit 1
+    }
+    set root [[$inst findITerm $term_name] getNet]
+    # the tree's first cells, below the registers on the root net
+    set cells [dict create]
+    set least Inf
+    set most -Inf
+    set tops {}
+    foreach iterm [$root getITerms] {
+      set load [$iterm getInst]
+      if {![$iterm isInputSignal] || [tree_input $load] eq "NULL" || [tree_input $load] ne $iterm} {
+        continue
+      }
+      set output [tree_output $load]
+      lassign [branch_arrivals $output cells] low high
+      dict set cells [$load getName] [list $load $low $high]
+      lappend tops [$load getName]
+      set least [expr {min($least, $low)}]
+      set most [expr {max($most, $high)}]
+    }
+    puts [format "eco: tree at %s: sinks from %.1f to %.1f ps, %.1f ps against a window of %s" $pin_name $least $most [expr {$most - $least}] $window]
+    if {$most - $least <= $window} {
+      continue
+    }
+    incr over
+    if {$measure_only} {
+      continue
+    }
+    set threshold [expr {$most - $window}]
+    set pending $tops
+    set delayed 0
+    set left 0
+    while {[llength $pending] > 0} {
+      set pending [lassign $pending name]
+      lassign [dict get $cells $name] cell low high
+      if {$low >= $threshold} {
+        continue
+      }
+      if {$high + $step <= $most} {
+        # as many buffers as the branch's earliest sink needs, while its latest stays within the tree's
+        set count 0
+        while {$count == 0 || ($low + $count * $step < $threshold && $high + ($count + 1) * $step <= $most)} {
+          lappend changed {*}[delay_ahead $cell]
+          incr count
+        }
+        incr delayed $count
+        puts [format "eco: branch of %s, %.1f to %.1f ps: %d buffers ahead of it" $name $low $high $count]
+        continue
+      }
+      set below {}
+      foreach iterm [[tree_output $cell] getITerms] {
+        set load [$iterm getInst]
+        if {[$iterm isInputSignal] && [dict exists $cells [$load getName]] && [tree_input $load] eq $iterm} {
+          lappend below [$load getName]
+        }
+      }
+      if {[llength $below] == 0} {
+        incr left
+        puts [format "eco: branch of %s, %.1f to %.1f ps, has registers across the window, left as it is" $name $low $high]
+      }
+      set pending [concat $below $pending]
+    }
+    puts "eco: tree at $pin_name: $delayed buffers added, $left leaf nets left across the window"
+  }
+  return [expr {$measure_only ? $over : $changed}]
+}
+
 # one round: slew mends, hold repair, sizing for setup, legalisation of the
 # new and resized cells, and the incremental route of every net they touch
 proc eco_round {stage slew_count} {
@@ -183,11 +505,32 @@ proc eco_round {stage slew_count} {
   if {$slew_count > 0 && [info exists eco(slew_buffer)]} {
     puts "eco: [mend_slew] nets mended for slew"
   }
+  # clock trees are balanced on the routed wires, and clock nets that routing
+  # made slow are split, ahead of the hold repair, which then sees their new
+  # arrivals; in the first round alone, since a split in the second (run
+  # top_route 22) rerouted the net above a trunk buffer of the band and left
+  # its input at 90.1 ps
+  set split_nets {}
+  if {$stage eq "eco_after"} {
+    set split_nets [balance_clock_trees]
+    lappend split_nets {*}[split_clock_nets [slow_clock_nets]]
+  } elseif {$stage eq "eco_after_2"} {
+    # the first round's splits and routes move branches again: the second
+    # round balances on its wires, and later rounds leave the trees alone
+    set split_nets [balance_clock_trees]
+  }
   # the level may give the ECO delay cells and a margin of its own for hold
   if {[info exists eco(hold_cells)]} {
     unset_dont_use $eco(hold_cells)
   }
   set hold_margin [expr {[info exists eco(hold_margin)] ? $eco(hold_margin) : $repair(hold_margin)}]
+  # rounds after the second mend what the earlier routes left, and repair hold
+  # only to the level's late margin: on release 1.1's top the second round's
+  # hold repair to the full margin put 645 buffers on paths that met, and the
+  # route of the 852 nets that they touched left 5 pins over the slew target
+  if {[regexp {_([0-9]+)$} $stage -> round] && $round > 2 && [info exists eco(late_hold_margin)]} {
+    set hold_margin $eco(late_hold_margin)
+  }
   repair_timing -hold -hold_margin $hold_margin -max_utilization $repair(max_utilization)
   # setup that the routed wires, and the hold buffers on the same paths, left
   # short is mended by sizing cells alone, which moves few wires
@@ -217,6 +560,9 @@ proc eco_round {stage slew_count} {
 
   # wires of every net on a new, resized or moved cell are routed again
   set touched [dict create]
+  foreach net $split_nets {
+    dict set touched $net 1
+  }
   foreach inst [$block getInsts] {
     set name [$inst getName]
     set now [list [[$inst getMaster] getName] {*}[$inst getLocation]]
@@ -255,24 +601,42 @@ proc eco_round {stage slew_count} {
   puts "eco: [slew_count] pins over their slew limit after $stage"
 }
 
+# worst hold slack, in ps (the timer's is in seconds), over the shift mode and the modes timed beside it
+proc worst_hold {} {
+  set worst [sta::worst_slack_cmd min]
+  if {[info exists ::eco(modes)]} {
+    foreach mode $::eco(modes) {
+      set_mode $mode
+      set worst [expr {min($worst, [sta::worst_slack_cmd min])}]
+    }
+    set_mode shift
+  }
+  return [expr {$worst * 1e12}]
+}
+
 # the stage is given the scan shift mode, which the repairs before routing never saw;
 # its setup misses are port budgets, so hold is mended here, and slew where routing
 # made wires longer than repair saw them
 set slew_count [slew_count]
 puts "eco: $slew_count pins over their slew limit"
-if {[sta::worst_slack_cmd min] >= 0 && ($slew_count == 0 || ![info exists eco(slew_buffer)])} {
+if {[sta::worst_slack_cmd min] >= 0 && ($slew_count == 0 || ![info exists eco(slew_buffer)])
+    && [llength [slow_clock_nets]] == 0 && [balance_clock_trees 1] == 0} {
   puts "eco: hold met at every corner and no slew to mend, nothing changed"
 } else {
   eco_round eco_after $slew_count
   # the round's own route takes some nets round the congestion again, so the
   # level may ask for more rounds while pins stay over their slew limit
+  # rounds go on while pins stay over it or hold is missed in any mode
   set rounds [expr {[info exists eco(slew_rounds)] ? $eco(slew_rounds) : 1}]
   for {set round 2} {$round <= $rounds} {incr round} {
     set slew_count [slew_count]
-    if {$slew_count == 0 || ![info exists eco(slew_buffer)]} {
+    set hold [worst_hold]
+    set trees_over [expr {$round == 2 ? [balance_clock_trees 1] : 0}]
+    if {($slew_count == 0 || ![info exists eco(slew_buffer)]) && $hold >= 0 && $trees_over == 0} {
       break
     }
-    puts "eco: round $round, $slew_count pins over their slew limit after routing"
+    puts [format "eco: round %d, %d pins over their slew limit, hold at %.1f ps and %d clock trees over their window after routing" \
+      $round $slew_count $hold $trees_over]
     eco_round eco_after_$round $slew_count
   }
 }

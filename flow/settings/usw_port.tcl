@@ -98,6 +98,13 @@ set cts(macro_buffer) BUFx8_ASAP7_75t_SL
 # held back until the three come together
 set cts(test_select) test_mode
 set cts(align) {scan_clk 1 {{u_core_clock.u_mux/A1 core_clk} {u_rx_clock.u_mux/A1 rx_clk} {u_tx_clock.u_mux/A1 tx_clk}}}
+# the scan_clk port's input buffer (BUFx3) drove the three muxes' test inputs
+# over 174 um of wire, 142.9 ps of slew at SS in shift mode (run port_final 3):
+# the buffer becomes a BUFx12, and the feed gets BUFx12 repeaters at most 60 um
+# apart, the last at the muxes' centre
+set cts(test_port_buffer) BUFx12_ASAP7_75t_SL
+set cts(test_feed_step) 60
+set cts(test_feed_buffer) BUFx12_ASAP7_75t_SL
 set cts(balance_buffer) BUFx4_ASAP7_75t_SL
 set cts(balance_step) 20
 set cts(balance_limit) 12

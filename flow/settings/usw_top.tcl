@@ -105,6 +105,17 @@ set cts(buffers) {BUFx4_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12_ASAP7_75t_SL}
 set cts(root_buffer) BUFx12_ASAP7_75t_SL
 set cts(wire_layer) M5
 set cts(max_skew) 40
+# trunk nets of run top_route 17 ran 274 um (core_clk) and 241 um (scan_clk)
+# from one BUFx12 to two or three loads, and gave 82.4 and 86.6 ps of slew at
+# SS at the leaf buffers that they drive, over the clock paths' 80 ps; a bound
+# on the way between tree cells (run top_route 18) left them as long, since it
+# bounds the way from the driver to each load. Copies of the driver for each
+# further load of trunks over 150 um (run top_route 20) cured those, but a
+# divided-clock net of four loads over 146 um read 94.0 ps after routing: a
+# trunk net of up to four loads over 120 um gets a copy of its driver for each
+# further load
+set cts(clone_span) 120
+set cts(clone_loads) 4
 set cts(macro_clock_pins) {fakeregfile_128x64/wclk fakeregfile_128x64/rclk}
 # each memory clock pin (25 fF) gets a leaf buffer of its own: hung on a register
 # leaf, two to six of them slowed its registers' clock edge to 250 ps at TT
@@ -163,6 +174,19 @@ set eco(setup_sizing) 5
 set eco(slew_buffer) BUFx6f_ASAP7_75t_L
 # the ECO's routing stops after 12 rounds, since a few violations swap back and forth
 set eco(route_iterations) 12
+# leaf nets that routing takes round the band's congestion: clknet_leaf_93 of
+# core_clk's tree behind its mux, a BUFx8 to 16 loads over 77.6 um, was routed
+# over 157.3 um and read 89.4 ps at SS against the clock paths' 80 ps (run
+# top_route 21); a leaf net over 75 ps after routing is split in the ECO,
+# where at most 400 clock sinks hang below it (a split of the divided clock's
+# root on run top_route 20's database moved half its tree, and hold at TT and
+# FF fell to -16.9 and -34.0 ps), and where its driver's input reads at most
+# 60 ps, since the copy's input joins the net above. At 70 ps (release 1.1)
+# three nets of 70.5 to 73.7 ps were split as well, within the 80 ps limit, and
+# the registers below the first of them, 391 sinks, came earliest of the tree
+set eco(clock_slew) 75
+set eco(clock_split_sinks) 400
+set eco(clock_split_input) 60
 # the ECO's hold repair takes the delay cells that the repair after the tree
 # has, in place of strings of buffers (run top_route 13 put 5,888 buffers on
 # 713 endpoints); a margin of 20 ps there took 15,217 cells for 10,317 scan
@@ -173,7 +197,20 @@ set eco(hold_cells) $repair(hold_cells)
 # 5 ps of it (run top_route 14): the ECO's repairs and mends aim at 280 ps, in
 # up to two rounds
 set eco(slew_target) 280
-set eco(slew_rounds) 2
+# release 1.1's ECO left 5 pins over that target after its second round, and
+# sign-off read 4 of them over 320 ps at SS (worst 393.8 ps, on a hold cell
+# that the second round's hold repair had put on a 30 um net routed over
+# 105 um): a third round mends them, and rounds after the second repair hold
+# only where it is missed
+set eco(slew_rounds) 3
+set eco(late_hold_margin) 0
+# core_clk's tree behind its mux, balanced on the routed wires: the branches
+# of the trunk copies came up to 20 ps ahead of the tree's other half on
+# release 1.1, whose top's own sinks then spread over 70.1 ps at SS against
+# the 60 ps limit; branches whose earliest sink is more than 50 ps ahead of the
+# tree's latest get a BUFx4 (about 20 ps at SS) in front of them
+set eco(clock_balance) {{u_core_clock_mux.u_mux/Y 50 20}}
+set eco(clock_balance_buffer) BUFx4_ASAP7_75t_SL
 # test_mode is held by case analysis in both modes (1 in shift), so no mode
 # timed the slew of its buffer tree, and sign-off read 361.9 ps on one of its
 # nets (a BUFx2 to 16 loads over 182 um, run top_route 15) where the flow read
