@@ -318,11 +318,16 @@ proc split_clock_nets {nets} {
 # builder's estimate: on release 1.1's top the branches of two trunk copies
 # came 20 ps ahead of the other half of core_clk's tree and the skew among the
 # top's own sinks read 70.1 ps at SS (limit 60). Each entry of
-# eco(clock_balance), {pin window step}, names the pin that drives a tree, the
-# spread that its sinks may take, and the delay of one eco(clock_balance_buffer)
-# in front of a tree cell; branches whose earliest sink comes more than the
-# window before the tree's latest get that buffer at their top, as high in the
-# tree as their latest sink allows. Registers on the pin's own net are
+# eco(clock_balance), {pin window step span}, names the pin that drives a tree,
+# the spread that its sinks may take, the delay of one
+# eco(clock_balance_buffer) in front of a tree cell, and the longest net, by
+# the span of its pins in um, that may take the buffer's input; branches whose
+# earliest sink comes more than the window before the tree's latest get that
+# buffer at their top, as high in the tree as their latest sink and the span
+# allow. The span keeps the trunks as routed: a buffer on the 135 um net below
+# the root of core_clk's tree sent it round the band's congestion when it was
+# routed again, and moved the branches that it drives 30 ps later (on release
+# 1.1's routed database, with no bound). Registers on the pin's own net are
 # clock-generation points and stay out, as do the partitions' clock pins, whose
 # registers the views time
 
@@ -388,6 +393,12 @@ proc branch_arrivals {net cells_var} {
   return [list $least $most]
 }
 
+# span of a net's pins, in um
+proc net_span {net} {
+  set box [$net getTermBBox]
+  return [expr {double([$box dx] + [$box dy]) / [$::block getDbUnitsPerMicron]}]
+}
+
 # one buffer in front of a tree cell, beside it; returns the nets it changed
 proc delay_ahead {inst} {
   set input [tree_input $inst]
@@ -418,7 +429,7 @@ proc balance_clock_trees {{measure_only 0}} {
     return [expr {$measure_only ? 0 : $changed}]
   }
   foreach entry $::eco(clock_balance) {
-    lassign $entry pin_name window step
+    lassign $entry pin_name window step span
     lassign [split $pin_name /] inst_name term_name
     set inst [$::block findInst $inst_name]
     if {$inst eq "NULL" || [$inst findITerm $term_name] eq "NULL" || [[$inst findITerm $term_name] getNet] eq "NULL"} {
@@ -461,7 +472,7 @@ proc balance_clock_trees {{measure_only 0}} {
       if {$low >= $threshold} {
         continue
       }
-      if {$high + $step <= $most} {
+      if {$high + $step <= $most && [net_span [[tree_input $cell] getNet]] <= $span} {
         # as many buffers as the branch's earliest sink needs, while its latest stays within the tree's
         set count 0
         while {$count == 0 || ($low + $count * $step < $threshold && $high + ($count + 1) * $step <= $most)} {

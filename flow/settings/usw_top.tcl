@@ -208,8 +208,10 @@ set eco(late_hold_margin) 0
 # of the trunk copies came up to 20 ps ahead of the tree's other half on
 # release 1.1, whose top's own sinks then spread over 70.1 ps at SS against
 # the 60 ps limit; branches whose earliest sink is more than 50 ps ahead of the
-# tree's latest get a BUFx4 (about 20 ps at SS) in front of them
-set eco(clock_balance) {{u_core_clock_mux.u_mux/Y 50 20}}
+# tree's latest get a BUFx4 (about 20 ps at SS) in front of them, where the net
+# that feeds them spans at most 80 um (a trunk of 135 um that took the buffer
+# was routed round the band's congestion and moved its branches 30 ps later)
+set eco(clock_balance) {{u_core_clock_mux.u_mux/Y 50 20 80}}
 set eco(clock_balance_buffer) BUFx4_ASAP7_75t_SL
 # test_mode is held by case analysis in both modes (1 in shift), so no mode
 # timed the slew of its buffer tree, and sign-off read 361.9 ps on one of its
