@@ -514,6 +514,30 @@ The commit is the one at HEAD when the run started. The RTL was edited while the
      - 0 (router); sign-off drc passed at both levels
      - 10158 (top, own check); 6964 (partition, sign-off)
      - layouts of port_final 4 and top_route 23, byte for byte; top fails electrical (signal slew, 4 pins at SS) and the own skew check; flow back to release 1.0's
+   * - `top_route 24 <top_closure.rst>`_
+     - 2026-12-26
+     - 982dc2a
+     - top
+     - ECO on release 1.1's filled database, stopped in round 2
+     - -4.7 (flow, func SS, after round 1)
+     - 0
+     - -17.2 (flow, FF, after round 1)
+     - as release 1.1
+     - 0 after round 1
+     - not recorded
+     - clock balance with no bound on the net: a buffer on the 135 um root net of the tree, rerouted round the band, moved half the tree 30 ps later (spread 54.8 -> 76.2 ps)
+   * - `top_route 25 <top_closure.rst>`_
+     - 2026-12-26
+     - f747956
+     - top
+     - ECO (three rounds) and final on release 1.1's filled database
+     - +25.8 (own check, func SS)
+     - 0
+     - +25.8 / +14.2 / +8.0 (own check, func SS / TT / FF); shift FF +7.1
+     - as release 1.1
+     - 0 after the ECO
+     - not recorded
+     - clock balance where the feeding net spans at most 80 um, splits over 75 ps, a third round: own clock, clock slew and timing checks pass (skew 51.9 ps, clock slew 77.0 ps at SS)
 
 Pictures of the placed levels from runs B and 2:
 

@@ -689,3 +689,70 @@ balanced the tree, so the copied branches, each with a lighter load, run
 ahead of the rest, and a split leaf's half does the same. Both changes
 therefore need the branches balanced again after them; that has not been
 tried yet.
+
+Runs 24 and 25: the tree balanced again on the routed wires (fifth attempt)
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Release 1.1's top sinks were mapped before any change, with the project's
+own loading of the final netlists and SPEF at SS: each register's leaf net
+and the tree cells above it. The earliest registers (394.9 to 413 ps) all
+hang below ``clknet_2_0_0__018655__copy_3`` and ``copy_2``, two of the four
+copies of the tree step on the 146 um net of the second level, and the
+latest (up to 465.0 ps) below ``clknet_0__018655__copy_1``, the root's own
+copy, which drives the other half of the tree. By half, the mean arrival
+moved from the tree step's estimate to the routed wires by -5.7 to +2.0 ps
+on the copies' branches and +18.4 ps on the root copy's half, whose branches
+pick up a few ps on every wire and cell down to the leaves (the clock gate
+of the crossbar's input 7: 428.3 ps estimated, 462.0 ps routed). Across all
+leaf nets the routed arrival correlates with the estimate at 0.46 (mean
++9.0 ps, standard deviation 11.6 ps), so a balance made on the tree step's
+estimates cannot place the routed skew: a compensation of each copy's speed-up
+at the tree step, tried on release 1.1's placed database (no route), put
+its buffers on the root copy's half, the half that routing makes latest,
+and was dropped.
+
+The balance therefore runs in the ECO, on the extracted routed wires, in its
+first two rounds (``eco(clock_balance)``): below the mux output of core_clk's
+tree, a branch whose earliest sink comes more than 50 ps before the tree's
+latest gets a BUFx4 (about 20 ps at SS) ahead of it, as high in the tree as
+its latest sink allows. Leaf splits were raised from 70 to 75 ps, so that
+only the detoured leaf ``clknet_leaf_93__018655_`` (88.7 ps) is split, and
+the ECO got a third round, with hold repaired there only where it is missed,
+for the pins that the second round leaves over the 280 ps slew target.
+Both runs below are the ECO and final stages on release 1.1's filled
+database (the same bytes as the release 1.2 build's, below), at six
+threads.
+
+* Run top_route 24 (commit 982dc2a, no bound on where the buffer goes): the
+  first round put the buffer ahead of ``copy_3``, on the 135 um root net
+  of the tree, which was then routed again round the band's congestion; the
+  half of the tree on that net came 30 ps later, the spread rose from
+  54.8 ps to 76.2 ps (shift mode, SS), hold fell to -17.2 ps at FF and
+  func setup to -4.7 ps at SS, and the second round's balance chose the
+  other half's root input. It was stopped in its second round.
+* Run top_route 25 (commit f747956): a buffer goes only where the net that
+  feeds it spans at most 80 um, lower in the tree otherwise. The first round
+  put one buffer ahead of ``clkbuf_3_3__f__018655_``, below ``copy_3``, on a
+  58 um net; after its route the tree spread 49.2 ps, within the window, and
+  the second round added none. The three rounds inserted 2,696, 710 and 111
+  hold buffers and routed 4,414, 1,105 and 168 nets again; the router ended
+  each round with 0 violations.
+
+.. code-block:: text
+
+   figure                                   release 1.1         run 25
+   ECO, pins over the 280 ps target after   5 (round 2)         4 (round 2), 0 (round 3)
+   ECO, tree spread after round 1 (shift)   -                   49.2 ps
+   router violations after the ECO          0                   0
+   own timing, func setup SS                +19.1 ps            +25.8 ps
+   own timing, hold SS / TT / FF (func)     +25.8/+14.2/+8.0    +25.8 / +14.2 / +8.0 ps
+   own timing, shift hold FF                +7.1 ps             +7.1 ps
+   own clock check, core_clk top skew       70.1 ps             51.9 ps (SS), 43.5 (TT), 44.1 (FF)
+   own clock check, scan_clk top skew       70.1 ps             51.9 ps (SS)
+   own clock slew check, SS / TT / FF       76.8/72.2/71.7 ps   77.0 / 72.4 / 71.8 ps
+
+In run 25 every one of the project's clock, clock slew and timing checks of
+the top passes at every corner in both modes. The worst tree pin is
+``clkbuf_2_0_0__018655__copy_2/A`` on the root net of the tree (77.0 ps at
+SS, limit 80), which the ECO leaves as routed, since it has 1,784 sinks
+below.
