@@ -717,8 +717,10 @@ tree, a branch whose earliest sink comes more than 50 ps before the tree's
 latest gets a BUFx4 (about 20 ps at SS) ahead of it, as high in the tree as
 its latest sink allows. Leaf splits were raised from 70 to 75 ps, so that
 only the detoured leaf ``clknet_leaf_93__018655_`` (88.7 ps) is split, and
-the ECO got a third round, with hold repaired there only where it is missed,
-for the pins that the second round leaves over the 280 ps slew target.
+the ECO got a third round, with a hold margin of 0 there, for the pins that
+the second round leaves over the 280 ps slew target (at that margin the
+repair still pads endpoints that meet hold too narrowly by its own rule:
+189 endpoints, 111 buffers, in run 25's third round).
 Both runs below are the ECO and final stages on release 1.1's filled
 database (the same bytes as the release 1.2 build's, below), at six
 threads.
