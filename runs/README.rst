@@ -538,6 +538,18 @@ The commit is the one at HEAD when the run started. The RTL was edited while the
      - 0 after the ECO
      - not recorded
      - clock balance where the feeding net spans at most 80 um, splits over 75 ps, a third round: own clock, clock slew and timing checks pass (skew 51.9 ps, clock slew 77.0 ps at SS)
+   * - `release 1.2 <release_1_2.rst>`_
+     - 2026-12-26
+     - f747956 (clean build)
+     - both
+     - final, GDS, whole sign-off at both levels (PASS, PASS), own checks and self-tests (pass)
+     - +32.0 (sign-off, top); +85.3 (sign-off, partition)
+     - 0
+     - +4.0 (sign-off, top); +7.5 (sign-off, partition)
+     - 9087 (13836)
+     - 0 (router); sign-off drc passed at both levels
+     - 10196 (top, sign-off); 6964 (partition, sign-off)
+     - layouts of port_final 4 and top_route 25, byte for byte; the project's release
 
 Pictures of the placed levels from runs B and 2:
 
@@ -545,6 +557,6 @@ Pictures of the placed levels from runs B and 2:
 
 .. image:: usw_top_place.png
 
-Picture of the routed partition from run port_final 3 (release 1.0's partition):
+Picture of the routed partition from run port_final 4 (release 1.2's partition):
 
 .. image:: usw_port_route.png

@@ -176,3 +176,15 @@ top of that release failed sign-off (``release_1_1.rst``), so the flow went
 back to release 1.0's scripts at commit 21b885b, and the partition of
 release 1.0 (run port_final 3) stays the one that the committed scripts
 build.
+
+Release 1.2's partition
+-----------------------
+
+Commit c7aa23f's tree step came back into the flow at commit 982dc2a with
+the top's ECO balance, and release 1.2 (commit f747956, ``release_1_2.rst``)
+was built with it: its partition's final DEF is that of port_final 4 byte
+for byte, it passed its whole sign-off a third time (SIGNOFF PASS, 28
+passed; setup +85.3 ps, hold +7.5 ps, 16.09 mW, IR drop 0.17%), and every
+own check of the partition passes on it, the clock slew check included
+(61.2 ps at SS in both modes). Port_final 4 is now the partition's
+signed-off layout, and the committed scripts build it.

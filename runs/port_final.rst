@@ -95,7 +95,7 @@ metal to the cells' pins, since the kit has no LVS deck, and took the replay
 macro as its LEF pins. Six mutants survive in the partition's runs, listed
 in ``runs/function.rst``.
 
-The picture, redrawn with ``make image-port`` for each run that stands, shows the top signal layer (M6) of run port_final 3 (``port_closure.rst``).
+The picture, redrawn with ``make image-port`` for each run that stands, shows the top signal layer (M6) of run port_final 4, the partition of release 1.2 (``port_closure.rst``, ``release_1_2.rst``).
 
 .. image:: usw_port_route.png
    :width: 480

@@ -76,6 +76,6 @@ It failed:
 
 The fakeram has no drawn view, so its cell in the GDS is empty. The three SPEF files are one extraction, since the kit has one set of RC rules.
 
-The picture below is redrawn for each run that stands and shows run port_final 3 (``port_closure.rst``), not this run.
+The picture below is redrawn for each run that stands and shows run port_final 4, the partition of release 1.2 (``port_closure.rst``), not this run.
 
 .. image:: usw_port_route.png

@@ -758,3 +758,11 @@ the top passes at every corner in both modes. The worst tree pin is
 ``clkbuf_2_0_0__018655__copy_2/A`` on the root net of the tree (77.0 ps at
 SS, limit 80), which the ECO leaves as routed, since it has 1,784 sinks
 below.
+
+Release 1.2 (commit f747956, ``release_1_2.rst``) rebuilt run 25's top from
+a clean checkout at eight threads: its filled database and every figure of
+its ECO rounds are run 25's, and its final DEF is run 25's byte for byte.
+Both levels pass their whole sign-off there (the top with setup +32.0 ps,
+hold +4.0 ps at FF, no signal slew over 320 ps, IR drop 1.297%), and every
+own check of both levels passes. This closes the clock slew class at the
+top on the fifth attempt.

@@ -284,6 +284,6 @@ Other misses and gaps:
 - The clock insertion and skew per clock come from the flow's reports only. Sign-off's clock figures of run 8 are in the quick run, and of run 7 there are none.
 - The buffer macros have no drawn view, so their cells in the stream are empty.
 
-The picture, redrawn with ``make image-top`` for each run that stands, shows the top signal layer (M7) of release 1.0, whose layout is that of run top_route 17 (``release_1_0.rst``).
+The picture, redrawn with ``make image-top`` for each run that stands, shows the top signal layer (M7) of release 1.2, whose layout is that of run top_route 25 (``release_1_2.rst``).
 
 .. image:: usw_top_route.png
