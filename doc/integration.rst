@@ -139,10 +139,10 @@ only where the bump map is aligned to the strap grid, which holds for the
 Sign-off judges the static drop of each level alone: the partition from its
 M6 pins (0.5% of VDD) and the top from its M9 pins (1.4%), each strap fed
 along its whole length. The chip's own grid and bumps are therefore outside
-these figures. Release 1.0's sign-off reads 1.30% of VDD (9.1 mV) and 1.26%
+these figures. Release 1.2's sign-off reads 1.30% of VDD (9.08 mV) and 1.26%
 of VSS at the top, within its share of 1.4% (run top_route 9 read 1.41% at
-one buffer macro, before the macros' denser M5 straps), and 0.16% of VDD
-and 0.17% of VSS in the partition, within its 0.5%.
+one buffer macro, before the macros' denser M5 straps), and 0.17% in the
+partition, within its 0.5%.
 
 Reset sequence
 --------------
@@ -192,9 +192,9 @@ Shift runs at 100 MHz. The tester drives ``scan_in`` and samples
 ``scan_out`` with 4.0 ns of the 10 ns period outside the block each way,
 counted from the mean arrival of ``scan_clk`` at the top's registers, with
 0 ns of hold. Only the functional and shift modes are constrained, so
-capture on ``scan_clk`` is not timed. In release 1.0 the project's flat
-timing across both levels meets shift-mode hold at every corner (+24.5,
-+13.8 and +6.7 ps at SS, TT and FF), paths out of the partitions into the
+capture on ``scan_clk`` is not timed. In release 1.2 the project's flat
+timing across both levels meets shift-mode hold at every corner (+25.8,
++14.2 and +7.1 ps at SS, TT and FF), paths out of the partitions into the
 top's registers included, and a capture pulse meets the same skew. In functional
 operation ``test_mode`` and ``scan_en`` are low, and ``scan_en`` and
 ``scan_in`` change only while the functional clocks are stopped.
@@ -221,7 +221,7 @@ chain  domain        flops  inverting
 
 Chains 5 and 7 begin with the falling-edge receive registers, which take
 their first bit on the falling edge of ``scan_clk``. The top's own chains,
-from run top_route 9 (run top_route 17 gives the same lengths and inversions):
+from run top_route 9 (runs top_route 17 and 25 give the same lengths and inversions):
 
 ===================================  ============  ==============  =========
 chains                               domain        flops           inverting
@@ -236,8 +236,8 @@ The top's 13,805 flops fill eleven chains of at most 1,400 flops and one
 clock domain each, so chain 88 holds no flop, and ``scan_in[88]`` is buffered
 straight to ``scan_out[88]``. The ``cfg_clk`` divider register, clocked from
 ``core_clk``, ends chain 91. The project's shift simulation passed through all
-100 chains on the netlists of release 1.0 (the layouts of runs port_final 3
-and top_route 17).
+100 chains on the netlists of release 1.2 (the layouts of runs port_final 4
+and top_route 25).
 
 Estimates
 ---------
@@ -249,7 +249,7 @@ Power grid). The figures that rest on them are estimates:
 * setup and hold on paths into and out of the buffer and replay macros at
   SS and FF, and the hold buffers at the macro inputs at FF
 * the power of both levels (the partition drew 16.09 mW at TT on the
-  workload in release 1.0)
+  workload in release 1.2)
 * the IR drop of both levels, given under Supply
 
 Design status
@@ -267,10 +267,10 @@ multicycle exception skips the first clock edge (commit 82838d5), because
 the top's unit testbench, which starts from a random state, found it firing
 there with no earlier value to compare; the logic is unchanged.
 
-Release 1.0 (commit 5d0eb39, one clean build) passes the whole sign-off at
-both levels. The design is not signed off as a whole: the project's clock
-slew check fails at both levels, and those items stand in the sign-off's
-pending list with their figures; the README lists them.
+Release 1.2 (commit f747956, one clean build) passes the whole sign-off at
+both levels, and the project's own checks pass at both levels; the
+sign-off's pending list is empty. Release 1.0 (commit 5d0eb39) had passed
+sign-off but missed the project's clock slew check at both levels.
 
 Hand-off tables
 ---------------
