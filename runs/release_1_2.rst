@@ -22,7 +22,13 @@ Verdicts
 
 Both levels pass their whole sign-off in both modes at every corner, and
 every one of the project's own checks passes at both levels, with their
-self-tests (below). ``signoff run --release`` was not part of this run.
+self-tests (below). ``signoff run --release`` was not part of this run: it
+was started at both levels on the same build at 12:45 (``--out`` folders of
+its own) and stopped at 13:11, before any verdict, to leave the machine to a
+CI trial. By then nothing had failed: at the partition lock, placement,
+grid, size, structure, macros, design, crossings, lvs, parasitics,
+electrical, corners, slack, equiv and rtl had passed, and at the top lock,
+size, design, structure, equiv, crossings, bench (31 of 31) and rtl.
 
 The rebuilt layouts are those of the runs that preceded the release: the
 partition's final DEF is byte for byte that of run port_final 4 and release
