@@ -265,7 +265,7 @@ module usw_link_parser
       control_afc <= mid_control && mid_afc && crc_control_good;
       control_nac <= mid_control && mid_nac && crc_control_good;
       control_init <= mid_control && mid_init && crc_control_good;
-      error <= (mid_end && !crc_frame_good) || mid_abort || (mid_control && !crc_control_good) || mid_stray;
+      error <= (mid_end && !(crc_frame_good && length_good)) || mid_abort || (mid_control && !crc_control_good) || mid_stray;
       if (mid_start) begin
         frame_class <= mid_class;
         frame_sequence <= mid_sequence;

@@ -40,7 +40,7 @@ module usw_link_tx
   input  logic [CLASSES*SEQ_W-1:0]    expected_sequence,
   input  logic [CLASSES*CREDIT_W-1:0] credit_count,
 
-  output logic                        ev_replay,
+  output logic [CLASSES-1:0]          ev_replay,
   output logic                        ev_nac_sent
 );
 
@@ -152,10 +152,61 @@ module usw_link_tx
   logic [W-1:0] built_beat;
   logic [SEQ_W-1:0] built_sequence;
 
-  assign choose_nac = link_up && |nac_pending;
-  assign choose_answer = link_up && !choose_nac && answer_pending;
-  assign choose_afc = link_up && !choose_nac && !answer_pending && |afc_pending;
-  assign choose_class = choose_nac ? nac_pending[1] : afc_pending[1];
+  // control kinds, bit 0 first: NAC TC1, NAC TC0, INIT answer, AFC TC1, AFC TC0
+  localparam int KINDS = 5;
+
+  logic             send_control;
+  logic             issue_start;
+  logic [KINDS-1:0] kind_pending;
+  logic [KINDS-1:0] served;
+  logic [KINDS-1:0] served_next;
+  logic [KINDS-1:0] served_after_send;
+  logic [KINDS-1:0] chosen_idle;
+  logic [KINDS-1:0] chosen_sent;
+  logic [KINDS-1:0] chosen;
+  logic             fresh_idle;
+  logic             fresh_sent;
+  logic             chosen_fresh;
+  logic [KINDS-1:0] control_kind;
+  logic             control_fresh;
+
+  // the first kind pending, those not yet sent in this gap ahead of the rest
+  function automatic logic [KINDS:0] first_kind(input logic [KINDS-1:0] pending, input logic [KINDS-1:0] done);
+    logic [KINDS-1:0] fresh;
+    logic [KINDS-1:0] candidates;
+    fresh = pending & ~done;
+    candidates = (fresh != '0) ? fresh : pending;
+    return {fresh != '0, candidates & (~candidates + 1'b1)};
+  endfunction
+
+  // the beat prepared for the next cycle leaves out the one going out now, and
+  // kinds already sent in this gap come after those not yet sent, so that
+  // every beat pending at a frame's end goes out before the next SOF and a
+  // class that falls due again cannot pass over the other. Both choices come
+  // from registers alone, and whether a beat goes out picks one at the end.
+  // A frame lasts two cycles or more, so the beat chosen as its SOF goes out
+  // is chosen again before the gap after it.
+  assign kind_pending = {afc_pending[0], afc_pending[1], answer_pending, nac_pending[0], nac_pending[1]};
+  assign served_after_send = control_fresh ? (served | control_kind) : control_kind;
+  assign {fresh_idle, chosen_idle} = first_kind(kind_pending, served);
+  assign {fresh_sent, chosen_sent} = first_kind(kind_pending & ~control_kind, served_after_send);
+
+  always_comb begin
+    if (send_control) begin
+      served_next = served_after_send;
+      chosen = chosen_sent;
+      chosen_fresh = fresh_sent;
+    end else begin
+      served_next = issue_start ? '0 : served;
+      chosen = chosen_idle;
+      chosen_fresh = fresh_idle;
+    end
+  end
+
+  assign choose_nac = link_up && (chosen[0] || chosen[1]);
+  assign choose_answer = link_up && chosen[2];
+  assign choose_afc = link_up && (chosen[3] || chosen[4]);
+  assign choose_class = chosen[0] || chosen[3];
   assign built_sequence = expected_sequence[choose_class*SEQ_W +: SEQ_W] - SEQ_W'(!choose_nac);
 
   usw_link_control_beat u_control (
@@ -179,6 +230,8 @@ module usw_link_tx
       control_nac <= 1'b0;
       control_class <= 1'b0;
       control_beat <= '0;
+      control_kind <= '0;
+      control_fresh <= 1'b0;
     end else begin
       control_valid <= link_up ? (choose_nac || choose_answer || choose_afc) : init_send;
       control_init <= !link_up || choose_answer;
@@ -187,6 +240,16 @@ module usw_link_tx
       control_nac <= choose_nac;
       control_class <= choose_class;
       control_beat <= built_beat;
+      control_kind <= link_up ? chosen : '0;
+      control_fresh <= chosen_fresh;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst || !link_up) begin
+      served <= '0;
+    end else begin
+      served <= served_next;
     end
   end
 
@@ -198,7 +261,6 @@ module usw_link_tx
   logic [LEN_W-1:0]    frame_bytes;
   logic [OFFSET_W-1:0] replay_offset;
   logic [5:0]          replay_left;
-  logic [1:0]          controls_in_row;
   logic [2:0]          packer_count;
   logic [2:0]          in_flight;
   logic                can_issue;
@@ -206,7 +268,6 @@ module usw_link_tx
   logic                new_ready;
   logic                replay_ready;
   logic                replay_class;
-  logic                send_control;
   logic                start_replay;
   logic                send_data;
   logic                send_end;
@@ -216,7 +277,6 @@ module usw_link_tx
   logic                issue_valid;
   logic [W-1:0]        issue_beat;
   logic                issue_control;
-  logic                issue_start;
   logic                issue_end;
   logic                issue_memory;
   logic [LINE_W-1:0]   write_line;
@@ -269,7 +329,7 @@ module usw_link_tx
       BETWEEN: begin
         if (!link_up) begin
           send_control = can_issue && control_ready;
-        end else if (control_ready && (controls_in_row != 2'd2 || !(replay_ready || new_ready))) begin
+        end else if (control_ready && (control_fresh || !(replay_ready || new_ready))) begin
           send_control = can_issue;
         end else if (replay_ready) begin
           start_replay = 1'b1;
@@ -327,13 +387,7 @@ module usw_link_tx
       frame_bytes <= '0;
       replay_offset <= '0;
       replay_left <= '0;
-      controls_in_row <= '0;
     end else begin
-      if (send_control) begin
-        controls_in_row <= controls_in_row + 2'(controls_in_row != 2'd2);
-      end else if (issue_start) begin
-        controls_in_row <= '0;
-      end
       case (mode)
         BETWEEN: begin
           if (start_replay) begin
@@ -507,10 +561,10 @@ module usw_link_tx
 
   always_ff @(posedge clk) begin
     if (rst) begin
-      ev_replay <= 1'b0;
+      ev_replay <= '0;
       ev_nac_sent <= 1'b0;
     end else begin
-      ev_replay <= link_up && |replay_request;
+      ev_replay <= link_up ? replay_request : '0;
       ev_nac_sent <= link_up && send_control && control_nac;
     end
   end

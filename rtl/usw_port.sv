@@ -150,8 +150,13 @@ module usw_port
   logic [CLASSES*7-1:0]        far_units;
 
   // counters
-  logic [COUNTERS-1:0] event_pulse;
-  logic [COUNTERS-1:0] event_count;
+  logic                frame_event;
+  logic                crc_event;
+  logic                nac_event;
+  logic [CLASSES-1:0]  replay_event;
+  logic                drop_event;
+  logic [1:0]          event_amount [COUNTERS];
+  logic [1:0]          event_count [COUNTERS];
   logic [COUNT_W-1:0]  counter [COUNTERS];
 
   logic unused_scan_in;
@@ -323,7 +328,7 @@ module usw_port
     .nac_due           (nac_due),
     .expected_sequence (expected_sequence),
     .credit_count      (credit_count),
-    .ev_crc_error      (event_pulse[1])
+    .ev_crc_error      (crc_event)
   );
 
   usw_link_tx u_link_tx (
@@ -357,8 +362,8 @@ module usw_port
     .nac_due           (nac_due),
     .expected_sequence (expected_sequence),
     .credit_count      (credit_count),
-    .ev_replay         (event_pulse[3]),
-    .ev_nac_sent       (event_pulse[2])
+    .ev_replay         (replay_event),
+    .ev_nac_sent       (nac_event)
   );
 
   // router
@@ -380,8 +385,8 @@ module usw_port
     .rt_credit_units (rt_credit_units),
     .rt_free_units   (rt_free_units),
     .rt_idle         (rt_idle),
-    .ev_frame        (event_pulse[0]),
-    .ev_drop         (event_pulse[4]),
+    .ev_frame        (frame_event),
+    .ev_drop         (drop_event),
     .cfg_wr_valid    (cfg_wr_valid_in),
     .cfg_wr_index    (cfg_wr_index_in),
     .cfg_wr_entry    (cfg_wr_entry_in),
@@ -422,20 +427,27 @@ module usw_port
   end
 
   // counters
-  always_ff @(posedge core_clock) begin
-    if (core_rst) begin
-      event_count <= '0;
-    end else begin
-      event_count <= event_pulse;
-    end
-  end
+  // both classes can start a replay in the same cycle, which counts twice
+  assign event_amount[0] = {1'b0, frame_event};
+  assign event_amount[1] = {1'b0, crc_event};
+  assign event_amount[2] = {1'b0, nac_event};
+  assign event_amount[3] = 2'(replay_event[0]) + 2'(replay_event[1]);
+  assign event_amount[4] = {1'b0, drop_event};
 
   for (genvar k = 0; k < COUNTERS; k++) begin : g_counter
     always_ff @(posedge core_clock) begin
       if (core_rst) begin
+        event_count[k] <= '0;
+      end else begin
+        event_count[k] <= event_amount[k];
+      end
+    end
+
+    always_ff @(posedge core_clock) begin
+      if (core_rst) begin
         counter[k] <= '0;
-      end else if (event_count[k]) begin
-        counter[k] <= counter[k] + COUNT_W'(1);
+      end else if (event_count[k] != '0) begin
+        counter[k] <= counter[k] + COUNT_W'(event_count[k]);
       end
     end
   end

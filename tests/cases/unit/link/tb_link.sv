@@ -95,7 +95,7 @@ module tb_link;
   logic [2*W-1:0]              txw_data [2];
   logic [15:0]                 txw_flag [2];
   logic                        txw_ready [2];
-  logic                        ev_replay [2];
+  logic [1:0]                  ev_replay [2];
   logic                        ev_nac_sent [2];
 
   // frame contents follow from direction, class and number
@@ -216,7 +216,7 @@ module tb_link;
     always @(posedge core_clk) begin
       if (!rst) begin
         crc_errors[e] += int'(ev_crc_error[e]);
-        replays[e] += int'(ev_replay[e]);
+        replays[e] += int'(ev_replay[e][0]) + int'(ev_replay[e][1]);
         answers[e] += int'(init_answer[e]);
         nacs[e] += int'(ev_nac_sent[e]);
       end
@@ -229,7 +229,7 @@ module tb_link;
       if (ev_nac_sent[e] && strict_nac) begin
         nac_deadline.push_back(cycle + 300);
       end
-      if (ev_replay[1-e]) begin
+      if (|ev_replay[1-e]) begin
         nac_deadline.delete();
       end
       if (nac_deadline.size() != 0 && nac_deadline[0] < cycle) begin
