@@ -157,12 +157,17 @@ because it holds the synchronized resets inactive.
 reset              minimum length
 =================  ==========================
 ``core_rst_n``     64 ``core_clk`` cycles
-``axi_rst_n``      4 ``core_clk`` cycles
+``axi_rst_n``      6 ``core_clk`` cycles
 ``p<N>_rx_rst_n``  16 ``p<N>_rx_clk`` cycles
 ``p<N>_tx_rst_n``  16 ``p<N>_tx_clk`` cycles
 =================  ==========================
 
-These are the specification's lengths (section Resets). At power-up:
+These are the specification's lengths (section Resets). ``axi_rst_n`` must
+last three ``cfg_clk`` cycles because it reaches the AXI outputs through two
+synchronizer stages, a stretch register that moves on every second
+``core_clk`` edge and the output gate, which moves at ``cfg_clk`` rising edges.
+A shorter reset can end before the outputs are held, and a master that has
+dropped its access in the reset then sees a response to it. At power-up:
 
 #. Start ``core_clk`` and the PHY clocks, and assert every reset.
    ``core_rst_n`` and ``axi_rst_n`` asserted together hold the ``cfg_clk``
@@ -170,8 +175,9 @@ These are the specification's lengths (section Resets). At power-up:
 #. Hold each reset for at least its minimum length, then release it. The
    resets may be released in any order.
 #. Wait for STATUS.READY. After a core reset the register block rewrites
-   every partition's DeviceID copy, and READY rises about 260 core cycles
-   after the reset ends.
+   every partition's DeviceID copy, and READY rises at most 261 ``core_clk``
+   cycles after ``core_rst_n`` is released (262 if its first synchronizer
+   stage misses the release).
 #. Write the DeviceID table, then wait for the LINK_UP bits. A link starts
    its INIT exchange 512 core cycles after the reset that cleared it.
 

@@ -97,6 +97,13 @@ beat is either a data beat (no flag set) or a control beat (the flag of its
 byte 0 set, no other flag set). A beat with any other flag pattern is a
 symbol error.
 
+Between frames the receiver discards a data beat, an EOF or a beat with a bad
+flag pattern and counts it as a CRC error (counter 1). The data beats that
+follow a stray data beat are discarded without a further count up to the next
+SOF, EOF or other control beat. A control beat with an unknown code is
+ignored. Errors inside a frame are given in the Link layer chapter, section
+Frame checks.
+
 Control beats, by byte 0:
 
 =======  ==========  ==========================================================
@@ -139,7 +146,9 @@ the results of the protocol models.
   sequence number, and carries the receiver's credit count: the number of
   units freed since the link came up, modulo 256, plus the buffer's free
   units when the link came up. The transmitter's credit is that count minus
-  the units it has charged since the link came up, modulo 256.
+  the units it has charged since the link came up, modulo 256. A far end's
+  buffer of a class holds at most as many units as the switch's own (64 TC0,
+  32 TC1).
 * A NAC asks for every unacknowledged frame of its class to be sent again,
   from the oldest.
 * INIT restarts the link: both ends clear sequence numbers, replay and
@@ -148,10 +157,10 @@ the results of the protocol models.
   (512 core cycles), then sends INIT. Staging is discarded when the link
   leaves UP, and crossbar beats are dropped while ``cr_link_up`` is low.
 * A replay starts when no acknowledgement has progressed for
-  ``REPLAY_TIMEOUT`` (1024 core cycles), and each class gets an AFC at least
-  every ``AFC_REFRESH`` (256 core cycles) while the link is up.
-* Between frames a transmitter sends AFC, NAC and INIT beats ahead of the
-  next SOF, and IDLE when it has nothing to send.
+  ``REPLAY_TIMEOUT`` (1024 core cycles). While the link is up, an AFC of each
+  class falls due ``AFC_REFRESH`` (256 core cycles) after the last one.
+* In each gap between frames a transmitter sends every pending AFC, NAC and
+  INIT beat ahead of the next SOF, and IDLE when it has nothing to send.
 
 Partition ports
 ---------------
@@ -257,19 +266,32 @@ address              access  contents
 0x00C PROBE_COMMIT   RO      largest commit-to-first-beat time, in core cycles, of frames of the selected queue (16 bits, holds at 65535)
 0x010 PROBE_STALL    RO      largest total of cycles without a beat between the first and last beat of one frame at the selected output
 0x100 + 4*n          RW      DeviceID n (0 to 127): bit 31 VALID, bits 2:0 output port
-0x400 + 32*p + 4*k   RO      counter k of port p: 0 frames accepted, 1 CRC errors, 2 NACs sent, 3 replays, 4 frames dropped
+0x400 + 32*p + 4*k   RO      counter k of port p: 0 frames accepted (committed to a queue; a frame dropped for an invalid DeviceID counts only in 4), 1 CRC errors (frames failing the CRC, symbol or length check, control beats with a bad CRC, stray beats), 2 NACs sent, 3 replays, 4 frames dropped
 ===================  ======  ======================================================================
 
-Counters are 32 bits and wrap. The commit-to-first-beat time counts from the
-``core_clk`` edge that loads the descriptor into the queue head (edge 0) to
-the edge that registers the frame's first beat in the output partition. A
-frame of ``b`` beats therefore takes ``b + PROBE_STALL`` cycles or fewer at
-its output.
+Counters are 32 bits and wrap. Counter 1 counts only while the link is up.
+The commit-to-first-beat time counts from the ``core_clk`` edge that loads
+the descriptor into the queue head (edge 0) to the edge that registers the
+frame's first beat in the output partition. A frame of ``b`` beats therefore
+takes ``b + PROBE_STALL`` cycles or fewer at its output.
 
 Core-side accesses (DeviceID table, counters, PROBE_*) get SLVERR while READY
 is low, that is during a core reset and until every partition's table copy
-has been rewritten after it. ID, STATUS and accesses with SLVERR answer at
-once. A read that gets SLVERR returns zero data.
+has been rewritten after it. A read that gets SLVERR returns zero data.
+
+An access is answered a fixed number of ``cfg_clk`` cycles after the edge
+that takes it, which for a write is the edge that takes the later of its
+address and data. ``s_axi_bvalid`` or ``s_axi_rvalid`` rises at the
+``cfg_clk`` edge that many cycles later:
+
+======  ===============================================================================
+cycles  access
+======  ===============================================================================
+1       ID or STATUS, read or write, and every access answered with SLVERR
+1       with READY high, a read of a DeviceID or PROBE_* register or a write to a read-only register
+2       with READY high, a write to a DeviceID or PROBE_SEL
+7       with READY high, a read of a counter
+======  ===============================================================================
 
 =================  =====================================================================
 reset              registers cleared to zero
@@ -290,17 +312,17 @@ until its data has been taken.
 Where requests meet
 -------------------
 
-=====================================================  ==========================================================================
-case                                                   outcome
-=====================================================  ==========================================================================
-AXI read and write valid in one cycle                  the write is taken first; the read returns the written value
-AXI write to a DeviceID during lookups                 a lookup in the cycle that a partition's copy is written sees the old entry; every later lookup sees the new one
-two frames committed in one cycle                      cannot happen: one partition commits at most one frame a cycle
-two inputs requesting one output                       TC1 heads before TC0; within a class round robin over inputs, starting after the last input granted
-one input granted to two outputs                       cannot happen: the allocator grants an input at most one frame at a time, and not again until its reader is free
-a credit-blocked round-robin choice                    the output is reserved for that head within its class until its counts cover the frame
-a TC1 head with far-end credits but not staging space  TC0 grants to that output wait until the TC1 frame fits
-release and allocation of one unit in one cycle        the released unit is free from the next cycle
-AFC or NAC due while a data frame is being sent        it goes out after the frame's EOF beat, ahead of the next SOF
-frame arriving with no free unit in its class          nothing more is written; the frame is checked to its end and rejected with NAC; a duplicate is never written and gets an AFC again
-=====================================================  ==========================================================================
+====================================================================  ==========================================================================
+case                                                                  outcome
+====================================================================  ==========================================================================
+AXI read taken in the same cycle as a write or as either half of one  the write is carried out first; the read returns the written value
+AXI write to a DeviceID during lookups                                a lookup in the cycle that a partition's copy is written sees the old entry; every later lookup sees the new one; every partition's copy holds the new entry from 2 ``core_clk`` cycles after ``s_axi_bvalid`` rises
+two frames committed in one cycle                                     cannot happen: one partition commits at most one frame a cycle
+two inputs requesting one output                                      TC1 heads before TC0; within a class round robin over inputs, starting after the last input granted in that class
+one input granted to two outputs                                      cannot happen: the allocator grants an input at most one frame at a time, and not again until its reader is free
+a credit-blocked round-robin choice                                   the output is reserved for that head within its class until its counts cover the frame
+a TC1 head with far-end credits but not staging space                 TC0 grants to that output wait until the TC1 frame fits
+release and allocation of one unit in one cycle                       the released unit is free from the next cycle
+AFC or NAC due while a data frame is being sent                       it goes out in the gap right after the frame's EOF beat, ahead of the next SOF
+frame arriving with no free unit in its class                         nothing more is written; the frame is checked to its end and rejected with NAC; a duplicate is never written and gets an AFC again
+====================================================================  ==========================================================================

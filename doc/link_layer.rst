@@ -26,7 +26,7 @@ name                value             meaning
 ``REPLAY_LINES``    128               replay region of each class, in 64-bit lines
 ``COUNT_BITS``      8                 width of the credit count in AFC
 ``REPLAY_TIMEOUT``  1024 core cycles  replay when no acknowledgement progress for this long
-``AFC_REFRESH``     256 core cycles   longest time between two AFC of one class while the link is up
+``AFC_REFRESH``     256 core cycles   time after the last AFC of a class at which the next falls due
 ``INIT_HOLD``       512 core cycles   quiet time after a reset before INIT beats are sent or taken
 ==================  ================  ==============================================================
 
@@ -96,23 +96,37 @@ NAC and replay
 A NAC of class c with a good CRC starts a replay of class c when frames of c
 are unacknowledged. The NAC's expected sequence number is not used. A replay
 sends every unacknowledged frame of the class again, oldest first, with the
-original sequence numbers. It starts after the EOF of the frame on the line,
-which is included if it belongs to the class. A NAC or timeout that arrives
-during a replay restarts the replay from the oldest unacknowledged frame after
-the current frame's EOF. Frames acknowledged during a replay are skipped. New
-frames of a class wait until its replay has ended. The other class is not
-held.
+original sequence numbers. A replay starts when its NAC or timeout is taken,
+even while it waits behind the other class's replay. Between frames a due
+control beat goes first (Control beats), then the next frame of a running
+replay (TC1 ahead of TC0), then a new frame, so new frames of both classes
+wait while either class replays, and a TC0 replay waits while a TC1 replay
+runs. A NAC or timeout that arrives during a replay restarts the replay from
+the oldest unacknowledged frame after the current frame's EOF. Frames
+acknowledged during a replay are skipped.
 
 Each class has a replay timer. It runs while frames of the class are
 unacknowledged, restarts on every acknowledgement that frees a frame and at
 every replay start, and starts a replay when it reaches ``REPLAY_TIMEOUT``.
-Each replay start raises ``ev_replay``.
+Each replay start, a restart included, raises ``ev_replay``, once for each
+class, so replays of both classes that start in one cycle raise counter 3 by
+two.
 
 Control beats
 ~~~~~~~~~~~~~
 
-AFC, NAC and INIT beats are sent between frames, ahead of the next SOF, never
-inside a frame. When nothing is pending the transmitter sends IDLE.
+AFC, NAC and INIT beats are sent between frames, never inside a frame. In
+each gap between frames the transmitter sends every control beat that is
+pending before the next SOF, each kind at most once, in this order: NAC (TC1
+ahead of TC0), the INIT answer, AFC (TC1 ahead of TC0). A kind that falls due
+again after it has been sent in that gap waits for the next gap, unless
+nothing else is ready to go, so an idle line sends control beats freely. An
+AFC that falls due during a frame therefore leaves in the gap right after it,
+and neither class's AFC is passed over by the other's. When nothing is pending
+the transmitter sends IDLE.
+
+A frame on the line when the link leaves UP is cut short, and INIT or IDLE
+follows at once.
 
 Receiver
 --------
@@ -135,6 +149,13 @@ good, ``(expected - s) mod 32`` in 1 to 16        duplicate: discarded, AFC sent
 good, any other s                                 out of order: discarded, NAC
 CRC, symbol or length failure                     discarded, NAC for the class in its SOF, ``ev_crc_error``
 ================================================  =========================================================
+
+A frame whose EOF never comes, as when the far end resets in the middle of
+one, fails where the first of these arrives: a control beat other than EOF
+(IDLE included), an SOF, a beat with a bad flag pattern or a 37th data beat.
+The frame is discarded there, with a NAC for its class and ``ev_crc_error``.
+An AFC, NAC or INIT beat there is still acted on, and a frame begun by such an
+SOF is discarded.
 
 A frame dropped by the router for an invalid DeviceID counts as committed.
 NAC is sent at most once per class until a frame of the class is committed,
@@ -160,10 +181,11 @@ without credit. The count is taken when the router is idle, because the units
 of a frame in progress at that moment would otherwise be freed without credit
 and lost for good.
 
-An AFC is sent after every commit and every duplicate, when credit has been
-returned since the last AFC of the class, and at least every ``AFC_REFRESH``
-cycles while the link is up. A control beat with a bad CRC is ignored and
-raises ``ev_crc_error``.
+An AFC falls due after every commit and every duplicate, and when credit has
+been returned since the last AFC of the class. While the link is up, an AFC
+of a class also falls due ``AFC_REFRESH`` cycles after the last one. Each
+leaves at the next gap between frames. A control beat with a bad CRC is
+ignored and raises ``ev_crc_error``.
 
 Link restart
 ------------
@@ -197,7 +219,8 @@ NONE   INIT, SEEN clear, UP clear          any INIT: go to SEEN; any other beat 
 SEEN   INIT, SEEN set, UP clear            INIT with SEEN set, once ``cfg_ready`` is high: go to UP;
                                            any other beat is discarded
 UP     frames, AFC, NAC                    INIT with SEEN clear: restart, go to SEEN;
-                                           INIT with SEEN set and UP clear: send one INIT with SEEN and UP set;
+                                           INIT with SEEN set and UP clear: send an INIT with SEEN and UP set
+                                           after it; INITs that arrive before that answer leaves share it;
                                            INIT with UP set: ignored
 =====  ==================================  =====================================================================
 
@@ -229,9 +252,10 @@ fixed and run again. The changes against the draft are these.
 * The INIT answer. An end can pass from NONE through SEEN to UP on two
   received INIT beats before it has sent a single INIT with SEEN set, and its
   INIT beats can be lost. The far end then waits in SEEN for ever, even with
-  no further loss (``silent-up``). An up end therefore answers every INIT with
-  SEEN set and UP clear with one INIT with SEEN and UP set. The answer is
-  never answered, so the exchange ends when the far end goes up.
+  no further loss (``silent-up``). An up end therefore sends an INIT with SEEN
+  and UP set after every INIT with SEEN set and UP clear, and INITs that
+  arrive before that answer leaves share it. The answer is never answered, so
+  the exchange ends when the far end goes up.
 * Staging is discarded on leaving UP. A frame charged against the old
   credits was otherwise sent after the restart and overran the far end's
   buffer (``staged-overrun``).
@@ -332,7 +356,8 @@ frame is one message in the message model, so faults inside a frame (symbol
 errors, length, a frame cut at 36 beats), the router's handshake and the
 credit count taken during a frame in progress are not covered there. The
 pipeline model has no line-side back-pressure from the transmit FIFO and no
-SOF and EOF contents beyond the sequence number.
+SOF and EOF contents beyond the sequence number. It has one kind of control
+beat, so the order of the control kinds within a gap is not checked there.
 
 Counterexamples and testbench cases
 -----------------------------------
@@ -360,8 +385,9 @@ name                    testbench case
                         check that the port goes up and its first frames start at sequence number 0.
 ``silent-up``           Send INIT with SEEN clear and INIT with SEEN set back to back, and drop every INIT
                         that the port sends. Then send only INIT with SEEN set and UP clear. The port must go
-                        up and answer each such INIT with one INIT with SEEN and UP set, ahead of its next
-                        SOF. An INIT with UP set sent to the port must get no answer.
+                        up and send an INIT with SEEN and UP set after each such INIT, ahead of its next
+                        SOF, one for all those that arrive before it leaves. An INIT with UP set sent to the
+                        port must get no answer.
 ``staged-overrun``      Block the far end's AFC so that a TC0 frame waits in the port's staging, then restart
                         the link with INIT with SEEN clear. After the restart the port must not send that
                         frame, must raise ``cr_link_up`` only after ``xo_quiet``, and must never send more

@@ -452,7 +452,8 @@ reset              minimum length              what it must cover
 =================  ==========================  ===============================================================
 ``core_rst_n``     64 ``core_clk`` cycles      reset synchronizer, each FIFO crossing with one cycle for
                                                metastability, and the handshake round trip
-``axi_rst_n``      4 ``core_clk`` cycles       the synchronizer missing one edge, then two ``cfg_clk`` edges
+``axi_rst_n``      6 ``core_clk`` cycles       both synchronizer stages, the stretch register and the output
+                   (three ``cfg_clk`` cycles)  gate, so that the AXI outputs are held before the release
 ``p<N>_rx_rst_n``  16 ``rx_clk`` cycles        synchronizer, both FIFO crossings and the handshake
 ``p<N>_tx_rst_n``  16 ``tx_clk`` cycles        as ``p<N>_rx_rst_n``
 =================  ==========================  ===============================================================
@@ -461,7 +462,20 @@ At these lengths both sides of every FIFO behind the reset are stopped with
 both pointers at zero when the reset ends. Shorter resets still restart both
 FIFOs, later. After a core reset the register block waits 128 cycles for the
 partitions' own resets and then writes the 128 DeviceID entries to every
-copy, so READY returns about 260 core cycles after the reset ends.
+copy. READY therefore rises at the 260th or 261st ``core_clk`` edge after
+``core_rst_n`` rises, depending on the phase of ``cfg_clk``, and one edge
+later if the first synchronizer stage misses the rise.
+
+``axi_rst_n`` reaches the AXI handshake outputs through two synchronizer
+stages on ``core_clk``, the stretch register, which moves only on every second
+``core_clk`` edge, and the gate in front of the outputs, which moves only at
+``cfg_clk`` rising edges. The ready and valid outputs are therefore low, and
+the register block is in reset, from the fourth or fifth ``core_clk`` edge
+after ``axi_rst_n`` falls, depending on the phase of ``cfg_clk``, or from one
+edge later if the first synchronizer stage misses the fall. That is at most 6
+``core_clk`` cycles after the fall, which sets the minimum length. A shorter
+reset can end while the outputs still show a response to an access taken
+before it.
 
 ``cfg_clk`` keeps running through every reset but one: the divider is held at
 a known phase only while ``core_rst_n`` and ``axi_rst_n`` are both asserted,
@@ -470,9 +484,12 @@ over at least two ``cfg_clk`` edges. A write response is given only after the
 ``core_clk`` stage has taken the write, so an acknowledged write is never
 lost.
 
-No port accepts a transfer while the logic behind it is in reset: the AXI
-ready outputs are low while the register block is in reset, receive data is
-discarded while the link restarts, and the transmit side sends IDLE beats.
+No port accepts a transfer while the logic behind it is in reset. The AXI
+ready outputs are low while the register block is in reset, as given above,
+and receive data is discarded while the link restarts. The transmit side
+sends only IDLE from the third ``tx_clk`` edge after ``p<N>_rx_rst_n`` or
+``p<N>_tx_rst_n`` falls, or the fourth if the first synchronizer stage misses
+the fall, until the link sends INIT after its restart.
 
 Scan
 ----

@@ -13,9 +13,13 @@ module usw_top_reset #(
 );
 
   // minimum lengths at the pins, in core_clk cycles: core_rst_n 2, and
-  // axi_rst_n 4 alone or at power-up, so that the ready outputs are low before
-  // a master that starts on the first cfg_clk edge after the release can use
-  // them; the synchronizers have no reset of their own
+  // axi_rst_n 6 (three cfg_clk cycles). The AXI reset passes two synchronizer
+  // stages, the stretch register, which moves only on every second core edge,
+  // and the gate in front of the handshake outputs, which moves only on
+  // cfg_clk rising edges, so the outputs are held and the register block is in
+  // reset 3 to 5 core cycles after the fall, and 6 where the first stage
+  // misses the fall. A shorter pulse can end before that, and an access in
+  // flight is then answered after the release.
 
   logic              core_synced;
   logic [COPIES-1:0] core_copy;
