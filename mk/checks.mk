@@ -179,6 +179,24 @@ puts "moved [$inst getName] from ($x, $y) to ([join [$inst getLocation] {, }])"
 write_db $::env(DB_OUT)
 endef
 
+# a copy of the top's placed database whose last partition in the row is moved
+# 10 um away from its neighbour, so that their channel is over the ceiling
+define widen_channel_tcl
+read_db $::env(CHECK_DB)
+set block [ord::get_db_block]
+set last {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] eq "usw_port" && ($last eq {} || [[$inst getBBox] xMin] > [[$last getBBox] xMin])} {
+    set last $inst
+  }
+}
+lassign [$last getLocation] x y
+$last setPlacementStatus PLACED
+$last setLocation [expr {$x + 10 * [$block getDbUnitsPerMicron]}] $y
+puts "moved [$last getName] from ($x, $y) to ([join [$last getLocation] {, }])"
+write_db $::env(DB_OUT)
+endef
+
 placement_copy = $(SELFTEST_DIR)/$(top_TOP)_$(1).odb
 placement_check = env $(top_CHECK_ENV) PLATFORM_DIR=$(PLATFORM_DIR) CHECK_DB=$(1) CLOCK_TREE_BUILT=1 \
 	SPEF=$(top_DIR)/6_2_final_SS.spef $(LAYOUT_COMMAND) scripts/check_layout.tcl
@@ -193,6 +211,7 @@ $(call expect_failure,placement-notch,lie in the notch,$(call placement_check,$(
 endef
 
 checks-selftest checks-selftest-placement: export MOVE_CELL_TCL = $(value move_cell_tcl)
+checks-selftest: export WIDEN_CHANNEL_TCL = $(value widen_channel_tcl)
 
 checks-selftest-placement:
 	@mkdir -p $(SELFTEST_DIR)
@@ -208,6 +227,11 @@ checks-selftest: check-inputs-top check-chains-top check-cell-models
 	$(call expect_failure,util,FAIL utilization,env CHECK_DB=$(call check_placed_db,port) UTILIZATION_LIMIT=0.5 \
 		$(LAYOUT_COMMAND) scripts/check_util.tcl); \
 	$(call expect_failure,channels,FAIL channel between,env CHECK_DB=$(call check_placed_db,top) CHANNEL_WIDTH=20 \
+		$(LAYOUT_COMMAND) scripts/check_util.tcl); \
+	printf '%s\n' "$$WIDEN_CHANNEL_TCL" > $(SELFTEST_DIR)/widen_channel.tcl; \
+	env CHECK_DB=$(call check_placed_db,top) DB_OUT=$(SELFTEST_DIR)/$(top_TOP)_wide_channel.odb \
+		$(LAYOUT_COMMAND) $(SELFTEST_DIR)/widen_channel.tcl >$(SELFTEST_DIR)/$(top_TOP)_wide_channel.log 2>&1 || status=1; \
+	$(call expect_failure,channels-ceiling,wider than,env CHECK_DB=$(SELFTEST_DIR)/$(top_TOP)_wide_channel.odb \
 		$(LAYOUT_COMMAND) scripts/check_util.tcl); \
 	$(call expect_failure,clocks,check_clocks: FAIL,env $(call check_netlist_env,port,SS,func) BUDGET_SCALE=0.1 \
 		$(LAYOUT_COMMAND) scripts/check_clocks.tcl); \

@@ -1,6 +1,7 @@
 set failures 0
 set utilization_limit [expr {[info exists ::env(UTILIZATION_LIMIT)] ? $::env(UTILIZATION_LIMIT) : 0.64}]
 set channel_width [expr {[info exists ::env(CHANNEL_WIDTH)] ? $::env(CHANNEL_WIDTH) : 10.0}]
+set channel_ceiling [expr {[info exists ::env(CHANNEL_CEILING)] ? $::env(CHANNEL_CEILING) : 12.0}]
 set partition_master usw_port
 set physical_cells {FILLER* DECAP*}
 
@@ -92,12 +93,13 @@ if {[llength $partitions] == 0} {
   puts [format "%-40s %11.1f%%" "utilization of the core less blocks" [expr {100 * $utilization}]]
 }
 
-# channels: the gap from each partition to its nearest neighbour beside it and above or below it
+# channels: the gap from each partition to its nearest neighbour on each side
 set rows {}
 set narrow {}
+set wide {}
 foreach inst $partitions {
   set box [$inst getBBox]
-  set nearest [dict create across {} along {}]
+  set nearest [dict create west {} east {} south {} north {}]
   foreach other $partitions {
     if {$other eq $inst} {
       continue
@@ -111,10 +113,10 @@ foreach inst $partitions {
     }
     if {$overlap_y > 0} {
       set gap [expr {max([$other_box xMin] - [$box xMax], [$box xMin] - [$other_box xMax]) / $microns}]
-      set side across
+      set side [expr {[$other_box xMin] > [$box xMin] ? "east" : "west"}]
     } elseif {$overlap_x > 0} {
       set gap [expr {max([$other_box yMin] - [$box yMax], [$box yMin] - [$other_box yMax]) / $microns}]
-      set side along
+      set side [expr {[$other_box yMin] > [$box yMin] ? "north" : "south"}]
     } else {
       continue
     }
@@ -133,18 +135,27 @@ if {[llength $partitions] > 0} {
     fail "fewer than two partitions, no channel to measure"
   }
   puts ""
-  puts [format "%-10s %-8s %-10s %10s %10s" partition side neighbour "gap (um)" "limit (um)"]
+  puts [format "%-10s %-8s %-10s %10s %10s %12s" partition side neighbour "gap (um)" "floor (um)" "ceiling (um)"]
   foreach row [lsort -index 0 $rows] {
     lassign $row name side gap neighbour
-    puts [format "%-10s %-8s %-10s %10.3f %10.1f" $name $side $neighbour $gap $channel_width]
+    # the centre band between the two rows is no channel, so only the floor holds above and below
+    set in_row [expr {$side in {west east}}]
+    set ceiling [expr {$in_row ? [format %.1f $channel_ceiling] : "-"}]
+    puts [format "%-10s %-8s %-10s %10.3f %10.1f %12s" $name $side $neighbour $gap $channel_width $ceiling]
     if {$gap < $channel_width} {
       dict set narrow [lsort [list $name $neighbour]] [format "channel between %s and %s is %.3f um, narrower than %.1f um" $name $neighbour $gap $channel_width]
     }
+    if {$in_row && $gap > $channel_ceiling} {
+      dict set wide [lsort [list $name $neighbour]] [format "channel between %s and %s is %.3f um, wider than %.1f um" $name $neighbour $gap $channel_ceiling]
+    }
   }
-  puts "across: neighbours in the same row; along: neighbours above or below"
+  puts "west and east: neighbours in the same row, whose channel has the ceiling"
 }
 puts ""
 dict for {pair text} $narrow {
+  fail $text
+}
+dict for {pair text} $wide {
   fail $text
 }
 
