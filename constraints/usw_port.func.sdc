@@ -23,6 +23,18 @@ set_case_analysis 0 [get_ports test_mode]
 # which would otherwise count twice
 set timing_view [expr {[info exists ::timing_view] && $::timing_view}]
 
+# the PHY clock's duty cycle may lie anywhere from 40% to 60%, which moves the
+# falling edge of rx_clk 343 ps either way. Paths between its two edges get
+# that much more uncertainty: the receive inputs and the retiming registers
+# are timed at both ends of the range. The timing view leaves it out, since
+# the top sets it on its own PHY clocks.
+if {!$timing_view} {
+    set_clock_uncertainty -rise_from [get_clocks rx_clk] -fall_to [get_clocks rx_clk] -setup [expr {102.9 + 343}]
+    set_clock_uncertainty -fall_from [get_clocks rx_clk] -rise_to [get_clocks rx_clk] -setup [expr {102.9 + 343}]
+    set_clock_uncertainty -rise_from [get_clocks rx_clk] -fall_to [get_clocks rx_clk] -hold [expr {10 + 343}]
+    set_clock_uncertainty -fall_from [get_clocks rx_clk] -rise_to [get_clocks rx_clk] -hold [expr {10 + 343}]
+}
+
 # drivers and loads
 if {!$timing_view} {
     set_driving_cell -lib_cell BUFx4_ASAP7_75t_L -pin Y [all_inputs]

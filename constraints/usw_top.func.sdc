@@ -16,6 +16,18 @@ set_clock_uncertainty -setup 51.1 [get_clocks cfg_clk]
 set_clock_uncertainty -setup 102.9 [get_clocks {p*_rx_clk p*_tx_clk}]
 set_clock_uncertainty -hold 10 [all_clocks]
 
+# the PHY clocks' duty cycle may lie anywhere from 40% to 60%, which moves the
+# falling edge 343 ps either way: paths between the two edges of a receive
+# clock, which the partitions' receive registers capture on, get that much
+# more uncertainty
+foreach port {0 1 2 3 4 5 6 7} {
+    set receive_clock [get_clocks p${port}_rx_clk]
+    set_clock_uncertainty -rise_from $receive_clock -fall_to $receive_clock -setup [expr {102.9 + 343}]
+    set_clock_uncertainty -fall_from $receive_clock -rise_to $receive_clock -setup [expr {102.9 + 343}]
+    set_clock_uncertainty -rise_from $receive_clock -fall_to $receive_clock -hold [expr {10 + 343}]
+    set_clock_uncertainty -fall_from $receive_clock -rise_to $receive_clock -hold [expr {10 + 343}]
+}
+
 # clock transition at every pin of the trees, as the clock chapter budgets it
 set_max_transition 80 -clock_path [all_clocks]
 

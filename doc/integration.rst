@@ -58,7 +58,11 @@ bits and 4 control flags in each direction. The PHYs align their lanes. The
 receive registers capture on the falling edge of ``p<N>_rx_clk``, so the PHY
 clock's duty cycle must lie between 40% and 60%. Receive data may change
 from 150 ps after ``p<N>_rx_clk`` reaches the pin and must be stable 1.20 ns
-after it. Transmit data is launched from the rising edge of ``p<N>_tx_clk``
+after it. The constraints of both levels time the receive registers at both
+ends of that range: a path between the two edges of a receive clock carries
+343 ps of uncertainty beyond the clock's own, so the receive inputs are timed
+against a falling edge 1372 ps after the rising one, and the retiming
+registers against one at 2058 ps. Transmit data is launched from the rising edge of ``p<N>_tx_clk``
 and is valid 1.20 ns after that edge at the pin, with 0.10 ns of hold. The
 PHY clocks must run while the port's resets are asserted (Reset sequence).
 
