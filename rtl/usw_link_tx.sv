@@ -513,7 +513,8 @@ module usw_link_tx
         nac_pending[c] <= 1'b0;
         refresh[c] <= '0;
       end else begin
-        afc_pending[c] <= afc_due[c] || refresh[c] == REFRESH_W'(AFC_REFRESH - 1) || (afc_pending[c] && !afc_sent[c]);
+        // the refresh counter holds at its end until the AFC leaves, so it arms no second one then
+        afc_pending[c] <= afc_due[c] || (!afc_sent[c] && (refresh[c] == REFRESH_W'(AFC_REFRESH - 1) || afc_pending[c]));
         nac_pending[c] <= nac_due[c] || (nac_pending[c] && !(send_control && control_nac && control_class == c));
         if (afc_sent[c]) begin
           refresh[c] <= '0;
