@@ -102,7 +102,9 @@
    "+test=resets_sweep",
    "+test=protocol",
    "+test=replays",
-   "+test=full_buffers"
+   "+test=full_buffers",
+   "+test=control_beats",
+   "+test=replay_counts"
   ],
   "timescale": "1ns/1ps"
  },

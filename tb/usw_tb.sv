@@ -1158,6 +1158,10 @@ module tb;
     foreach (inject_of[p])
       if (inject_of[p] != INJECT_DUPLICATE && links[p].nacs_seen == 0)
         report_error($sformatf("port %0d sent bad frames, but saw no NAC", p));
+
+    // length failures on a quiet link, where counter 1 moves for nothing else
+    drain_all();
+    length_failures(7, 2);
     end_of_run();
   endtask
 
@@ -1776,6 +1780,8 @@ module tb;
       "protocol": test_protocol();
       "replays": test_replays();
       "full_buffers": test_full_buffers();
+      "control_beats": test_control_beats();
+      "replay_counts": test_replay_counts();
       default: begin
         report_error($sformatf("unknown run %s", test_name));
         finish_run();

@@ -21,7 +21,8 @@ package usw_tb_pkg;
     INJECT_DROP_EOF,
     INJECT_SEQUENCE,
     INJECT_DUPLICATE,
-    INJECT_SYMBOL
+    INJECT_SYMBOL,
+    INJECT_LENGTH
   } inject_t;
 
   typedef enum int {
@@ -136,10 +137,16 @@ package usw_tb_pkg;
     bit [4:0] sequence_number;
     inject_t inject;
 
+    // the EOF length sent with INJECT_LENGTH, and when the frame's last EOF left the far end
+    int length_field;
+    realtime end_sent_at;
+
     function new(int source, int traffic_class, int serial);
       super.new(source, traffic_class, serial);
       sequence_number = 0;
       inject = INJECT_NONE;
+      length_field = 0;
+      end_sent_at = 0;
     endfunction
   endclass
 
@@ -192,6 +199,7 @@ package usw_tb_pkg;
     beat_t beats [$];
     beat_t control [$];
     bit afc_pending [CLASSES];
+    usw_tb_frame ending [$];
     int refresh_count;
     bit pending_error [CLASSES];
     usw_tb_frame error_frame [CLASSES];
@@ -217,6 +225,8 @@ package usw_tb_pkg;
     int freed_units [CLASSES];
     drain_t drain [$];
     int reject_next [CLASSES];
+    bit withhold_nac [CLASSES];
+    realtime nac_sent_at;
     realtime suppress_afc_until [CLASSES];
     int refresh_suppress [CLASSES];
     bit [4:0] last_afc_acknowledged [CLASSES];
@@ -228,10 +238,19 @@ package usw_tb_pkg;
     int cross_spacing [$];
     realtime afc_last_at [CLASSES];
     realtime afc_gap_min [CLASSES];
+    realtime afc_gap_max [CLASSES];
 
-    // the last frame taken from the line
+    // while watched: when each acknowledged frame's EOF left, when its AFC came, and every SOF from the switch
+    bit watch_delays;
+    realtime watched_end [CLASSES][$];
+    realtime watched_afc [CLASSES][$];
+    realtime watched_sof [$];
+
+    // the last frame taken from the line, and when the first frame of each class's latest replay began
     int line_class;
     bit line_replayed;
+    realtime frame_start_at;
+    realtime replay_at [CLASSES];
 
     // statistics
     int frames_sent;
@@ -310,6 +329,8 @@ package usw_tb_pkg;
       refresh_count = 0;
       for (int c = 0; c < CLASSES; c++) begin
         reject_next[c] = 0;
+        withhold_nac[c] = 0;
+        replay_at[c] = 0;
         ignore_afc[c] = 0;
         suppress_afc_until[c] = 0;
         refresh_suppress[c] = 0;
@@ -318,7 +339,11 @@ package usw_tb_pkg;
       end
       up_answers = 0;
       nac_delay = 0;
+      nac_sent_at = 0;
+      frame_start_at = 0;
+      watch_delays = 0;
       clear_afc_gaps();
+      clear_watch();
       clear_link();
     endfunction
 
@@ -327,7 +352,16 @@ package usw_tb_pkg;
       for (int c = 0; c < CLASSES; c++) begin
         afc_last_at[c] = 0;
         afc_gap_min[c] = 0;
+        afc_gap_max[c] = 0;
       end
+    endfunction
+
+    function void clear_watch();
+      for (int c = 0; c < CLASSES; c++) begin
+        watched_end[c].delete();
+        watched_afc[c].delete();
+      end
+      watched_sof.delete();
     endfunction
 
     // the switch may fill a word with two copies of one AFC, which count once
@@ -335,6 +369,7 @@ package usw_tb_pkg;
       realtime gap = $realtime - afc_last_at[c];
       if (gap == 0) return;
       if (afc_last_at[c] > 0 && (afc_gap_min[c] == 0 || gap < afc_gap_min[c])) afc_gap_min[c] = gap;
+      if (afc_last_at[c] > 0 && gap > afc_gap_max[c]) afc_gap_max[c] = gap;
       afc_last_at[c] = $realtime;
     endfunction
 
@@ -348,6 +383,7 @@ package usw_tb_pkg;
       state = STATE_NONE;
       init_answer = 0;
       beats.delete();
+      ending.delete();
       control.delete();
       frame_active = 0;
       frame_beats.delete();
@@ -498,7 +534,14 @@ package usw_tb_pkg;
     endfunction
 
     function beat_t next_beat();
-      if (beats.size() > 0) return beats.pop_front();
+      if (beats.size() > 0) begin
+        beat_t beat = beats.pop_front();
+        if (beat.flag == 8'h01 && beat.data[7:0] == SYM_EOF && ending.size() > 0) begin
+          usw_tb_frame frame = ending.pop_front();
+          frame.end_sent_at = $realtime;
+        end
+        return beat;
+      end
       if (ghost_enable && (in_reset || awaiting_restart)) return ghost_beat();
       if (state == STATE_HOLD) begin
         if ($realtime < hold_until) return idle_beat();
@@ -513,7 +556,11 @@ package usw_tb_pkg;
         init_answer = 0;
         return control_beat(SYM_INIT, 8'h03, 0);
       end
-      if (control.size() > 0) return control.pop_front();
+      if (control.size() > 0) begin
+        beat_t beat = control.pop_front();
+        if (beat.flag == 8'h01 && beat.data[7:0] == SYM_NAC) nac_sent_at = $realtime;
+        return beat;
+      end
       for (int c = CLASSES - 1; c >= 0; c--)
         if (afc_pending[c] && $realtime >= suppress_afc_until[c]) begin
           afc_pending[c] = 0;
@@ -563,6 +610,7 @@ package usw_tb_pkg;
         INJECT_DROP_DATA: model.add_count(port, COUNT_CRC, 0, 1);
         INJECT_DROP_EOF: model.add_count(port, COUNT_CRC, 0, 2);
         INJECT_SYMBOL: model.add_count(port, COUNT_CRC, 0, 1);
+        INJECT_LENGTH: model.add_count(port, COUNT_CRC, 1, 1);
         default: ;
       endcase
     endfunction
@@ -588,6 +636,7 @@ package usw_tb_pkg;
       end
       eof.flag = 8'h01;
       eof.data = {16'h0, 24'h0, 8'(length >> 8), 8'(length), SYM_EOF};
+      if (inject == INJECT_LENGTH) eof.data[23:8] = 16'(frame.length_field);
       crc = crc_beat(crc, eof.data);
       eof.data[63:48] = crc;
       if (inject == INJECT_CRC) begin
@@ -605,11 +654,15 @@ package usw_tb_pkg;
       end
       beats.push_back(sof);
       foreach (data_beats[b]) beats.push_back(data_beats[b]);
-      if (inject != INJECT_DROP_EOF) beats.push_back(eof);
+      if (inject != INJECT_DROP_EOF) begin
+        beats.push_back(eof);
+        ending.push_back(frame);
+      end
       if (inject == INJECT_DUPLICATE) begin
         beats.push_back(sof);
         foreach (data_beats[b]) beats.push_back(data_beats[b]);
         beats.push_back(eof);
+        ending.push_back(frame);
       end
     endfunction
 
@@ -744,6 +797,8 @@ package usw_tb_pkg;
           if (beat.data[63:24] != 0 || beat.data[15:9] != 0 || beat.data[23:21] != 0)
             report_error($sformatf("%s: SOF with nonzero reserved bits %h", name(), beat.data));
           frame_active = 1;
+          frame_start_at = $realtime;
+          if (watch_delays) watched_sof.push_back($realtime);
           frame_beats.delete();
           frame_beats.push_back(beat);
         end
@@ -862,6 +917,10 @@ package usw_tb_pkg;
       end
       for (int k = 0; k < step; k++) begin
         usw_tb_frame frame = unacked[c].pop_front();
+        if (watch_delays) begin
+          watched_end[c].push_back(frame.end_sent_at);
+          watched_afc[c].push_back($realtime);
+        end
         model.frame_acknowledged(frame);
         last_acknowledged_frame[c] = frame;
         if (error_frame[c] == frame) begin
@@ -934,6 +993,7 @@ package usw_tb_pkg;
       replayed = received_any[c] && 5'(highest_received[c] - sequence_number) < WINDOW;
       if (received_any[c] && sequence_number != 5'(last_received[c] + 1)) begin
         replays_seen++;
+        replay_at[c] = frame_start_at;
         model.add_count(port, COUNT_REPLAY, 1, 1);
 
         // right behind a replayed frame of the other class whose replay has more frames to go
@@ -967,8 +1027,12 @@ package usw_tb_pkg;
         reject_next[c]--;
         nac_pending[c] = 1;
         nacs_sent++;
-        repeat (nac_delay) control.push_back(idle_beat());
-        control.push_back(control_beat(SYM_NAC, c, expected_sequence[c]));
+
+        // a withheld NAC is sent by the test at a time of its own choosing
+        if (!withhold_nac[c]) begin
+          repeat (nac_delay) control.push_back(idle_beat());
+          control.push_back(control_beat(SYM_NAC, c, expected_sequence[c]));
+        end
         nac_delay = 0;
 
         // NACs of the other class behind it, to land while the replay asked for is sent, at the spacing given or

@@ -32,9 +32,9 @@ module xcheck_tb;
   wire [31:0] s_axi_rdata;
   wire [SCAN_CHAINS-1:0] scan_out;
 
-  // the PHY sends IDLE beats: flag of byte 0 of each beat set, byte 0 0xBC, the rest zero
-  localparam logic [RMMI_W-1:0] IDLE_DATA = {96'h0, 32'h0000_BCBC};
-  localparam logic [RMMI_FLAGS-1:0] IDLE_FLAG = 16'h0003;
+  // the PHY sends two IDLE beats a word: 0xBC with its flag in bytes 0 and 8, which are bytes 0 and 2 of lane 0
+  localparam logic [RMMI_W-1:0] IDLE_DATA = {96'h0, 32'h00BC_00BC};
+  localparam logic [RMMI_FLAGS-1:0] IDLE_FLAG = 16'h0005;
   initial begin
     for (int port = 0; port < PORTS; port++) begin
       rx_data[port] = IDLE_DATA;
