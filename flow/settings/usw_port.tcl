@@ -108,11 +108,6 @@ set cts(test_feed_buffer) BUFx12_ASAP7_75t_SL
 set cts(balance_buffer) BUFx4_ASAP7_75t_SL
 set cts(balance_step) 20
 set cts(balance_limit) 12
-# the receive registers capture on rx_clk's falling edge, which reached them
-# 35 ps ahead of the mean rising arrival that the receive budget counts from,
-# and at a 40% duty cycle that window came 6.2 ps short at SS: each leaf's
-# receive registers get two clock buffers of their own, about 55 ps at SS
-set cts(late_registers) {u_lane_merge.capture_* BUFx4_ASAP7_75t_SL 2}
 
 # timing repair, in ps
 set repair(setup_margin) 10
