@@ -12,7 +12,7 @@ module tb;
   // minimum reset lengths in cycles of the clock each one must cover
   localparam int PORT_RESET_CYCLES = 16;
   localparam int CORE_RESET_CYCLES = 64;
-  localparam int AXI_RESET_CYCLES = 4;
+  localparam int AXI_RESET_CYCLES = 6;
 
   // time for a reset to reach the outputs before they are judged
   localparam realtime PORT_SETTLE_NS = 10 * PHY_PERIOD_NS;

@@ -365,6 +365,8 @@ module tb_link;
           failures++;
         end
 
+        // gaps come only between frames, because the crossbar brings a granted frame one
+        // beat a cycle up to its last and the transmitter relies on that from the first beat
         if (!sending && cr_link_up[e] && traffic && ($urandom % 4) != 0) begin
           for (int pass = 0; pass < 2 && !sending; pass++) begin
             int c;
@@ -382,7 +384,7 @@ module tb_link;
               beat_total = (frame_length(e, c, frame_number) + 7) / 8;
             end
           end
-        end else if (sending && ($urandom % 10) != 0) begin
+        end else if (sending) begin
           logic [W-1:0] data;
           int length;
           length = frame_length(e, frame_class_now, frame_number);
