@@ -18,12 +18,11 @@ sdc = ["constraints/usw_port.shift.sdc"]
 name = "fakeram_256x64"
 model = ["tb/macros/fakeram_256x64.sv"]
 
-# RMMI, the chip's numbers: receive from rx_clk at the pin, transmit from the mean tx_clk arrival
+# RMMI, the chip's numbers, counted from the mean PHY clock arrival
 [[timing.port]]
 name = ["rmmi_rx_data*", "rmmi_rx_flag*"]
 modes = ["func"]
 input_ns = [0.15, 1.20]
-against = "pin"
 
 [[timing.port]]
 name = ["rmmi_tx_data*", "rmmi_tx_flag*"]
