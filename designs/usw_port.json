@@ -103,8 +103,7 @@
    "+test=protocol",
    "+test=replays",
    "+test=full_buffers",
-   "+test=control_beats",
-   "+test=replay_counts"
+   "+test=control_beats"
   ],
   "timescale": "1ns/1ps"
  },

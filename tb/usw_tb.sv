@@ -1781,7 +1781,6 @@ module tb;
       "replays": test_replays();
       "full_buffers": test_full_buffers();
       "control_beats": test_control_beats();
-      "replay_counts": test_replay_counts();
       default: begin
         report_error($sformatf("unknown run %s", test_name));
         finish_run();

@@ -29,6 +29,8 @@
     foreach (nacs_before[p])
       if (links[p].nacs_sent - nacs_before[p] < 24)
         report_error($sformatf("port %0d refused only %0d frames", p, links[p].nacs_sent - nacs_before[p]));
+
+    replay_count_sweep(5, 2);
     end_of_run();
   endtask
 
@@ -437,9 +439,7 @@
                              link.replay_at[0], link.replay_at[1]));
   endtask
 
-  task automatic test_replay_counts();
-    int port = 5;
-    int source = 2;
+  task automatic replay_count_sweep(int port, int source);
     realtime timeout_trip;
     realtime nac_trip;
     realtime centre;
@@ -447,7 +447,6 @@
     int seen;
     bit tc0_first;
     int orders [2] = '{0, 0};
-    start_up();
 
     // from the held frame's SOF through the timer, and from a NAC, to the replayed SOF
     coincident_replays(port, source, 0, timeout_trip, nac_trip, counted, seen, tc0_first);
@@ -471,7 +470,6 @@
     if (orders[0] == 0 || orders[1] == 0)
       report_error($sformatf("port %0d: the NAC sweep did not cross the TC1 timeout (%0d trials TC0 first, %0d TC1 first)",
                              port, orders[1], orders[0]));
-    end_of_run();
   endtask
 
   // a frame whose EOF length disagrees with its beats, or lies outside 1 to 288, fails its length check: one NAC,
