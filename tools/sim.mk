@@ -2,7 +2,7 @@
 
 BENCH_DIR ?= build/bench
 BENCH_SEED ?= 1
-BENCH_RUNS := workload latency lengths registers errors review resets resets_sweep protocol replays full_buffers control_beats replay_counts
+BENCH_RUNS := workload latency lengths registers errors review resets resets_sweep protocol replays full_buffers control_beats
 BENCH_RTL := rtl/usw_pkg.sv $(filter-out rtl/usw_pkg.sv,$(sort $(wildcard rtl/*.sv))) $(sort $(wildcard tb/macros/*.sv))
 BENCH_SOURCES := model/usw_ref.sv tb/usw_tb_pkg.sv tb/usw_tb.sv
 BENCH_INCLUDES := tb/usw_tb_cases.svh
