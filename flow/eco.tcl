@@ -54,6 +54,18 @@ proc report_modes {stage} {
 
 set rules $::env(PLATFORM_DIR)/rcx_patterns.rules
 extract_parasitics -ext_model_file $rules -for_timing
+
+# the shift constraints time the inputs from the test clock's mean arrival at
+# the registers that the level sees; where the level names a lead, in ps, the
+# ECO takes their least delay that much earlier, for the registers inside the
+# partitions that the whole design's mean counts too
+if {[info exists eco(input_hold_lead)]} {
+  if {[info exists eco(modes)]} {
+    set_mode shift
+  }
+  set shift_inputs [delete_from_list [all_inputs] [get_ports {scan_clk scan_en test_mode}]]
+  set_input_delay {*}[at_mean_arrival scan_clk] -min [expr {-$eco(input_hold_lead)}] $shift_inputs
+}
 report_corners eco_before
 report_modes eco_before
 

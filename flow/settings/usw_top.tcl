@@ -213,6 +213,12 @@ set eco(late_hold_margin) 0
 # was routed round the band's congestion and moved its branches 30 ps later)
 set eco(clock_balance) {{u_core_clock_mux.u_mux/Y 50 20 80}}
 set eco(clock_balance_buffer) BUFx4_ASAP7_75t_SL
+# in shift mode the inputs count from scan_clk's mean arrival, which the flow
+# takes over the top's registers and the flat timing over the partitions' as
+# well; the AXI inputs into the register block met hold in the flow and
+# missed it by up to 6.8 ps at FF in flat timing (run top_route 31), so the
+# ECO repairs them as if they changed 15 ps earlier
+set eco(input_hold_lead) 15
 # test_mode is held by case analysis in both modes (1 in shift), so no mode
 # timed the slew of its buffer tree, and sign-off read 361.9 ps on one of its
 # nets (a BUFx2 to 16 loads over 182 um, run top_route 15) where the flow read
