@@ -635,7 +635,10 @@ if {[info exists cts(align)]} {
 if {[info exists cts(balance)]} {
   set skipped [lmap tap $cts(divider_taps) {lindex $tap 0}]
   foreach entry $cts(balance) {
-    lassign $entry clock select_value pin_patterns feed_patterns
+    lassign $entry clock select_value pin_patterns feed_patterns lead
+    if {$lead eq ""} {
+      set lead 0
+    }
     set_case_analysis $select_value [get_ports $cts(test_select)]
     set_propagated_clock [all_clocks]
     estimate_parasitics -placement
@@ -644,11 +647,12 @@ if {[info exists cts(balance)]} {
     puts [format "cts: %s registers of the top at %.1f ps on average" $clock $target]
 
     # where the blocks' registers come later than the top's, the top's tree is
-    # held back at its feed pins (the clock muxes' inputs) instead
+    # held back at its feed pins (the clock muxes' inputs) instead, to the
+    # entry's lead (ps) ahead of the blocks' latest
     set latest [tcl::mathfunc::max {*}[lmap entry $balanced {expr {[get_property [lindex $entry 1] arrival_max_rise] + [lindex $entry 2]}}]]
     set feeds [expr {$feed_patterns eq "" ? {} : [balance_pins $feed_patterns]}]
     set added 0
-    while {[llength $feeds] > 0 && $latest - $target > $cts(balance_step) / 2.0 && $added < $cts(balance_limit) * [llength $feeds]} {
+    while {[llength $feeds] > 0 && $latest - $lead - $target > $cts(balance_step) / 2.0 && $added < $cts(balance_limit) * [llength $feeds]} {
       buffer_pin [lindex $feeds [expr {$added % [llength $feeds]}] 0]
       incr added
       estimate_parasitics -placement

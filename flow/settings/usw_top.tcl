@@ -129,10 +129,15 @@ set cts(test_clock) {scan_clk 10000}
 set cts(test_select) test_mode
 # clock pins balanced after the tree with the top's registers, by clock, with
 # the test select at the value that passes that clock; where the partitions'
-# registers come later, the clock muxes' test inputs are held back instead
+# registers come later, the clock muxes' test inputs are held back instead.
+# In shift mode, held back to the partitions' latest, the paths out of the
+# partitions missed hold on 1,480 endpoints after routing, and 5,353 of the
+# top's 13,117 hold buffers hung straight on partition outputs, while the
+# paths into the partitions needed none (run top_route 31): the top's
+# registers stay 20 ps, about a buffer, ahead of the partitions' latest
 set cts(balance) {
   {core_clk 0 {usw_port/core_clk fakeregfile_128x64/wclk fakeregfile_128x64/rclk}}
-  {scan_clk 1 {usw_port/scan_clk} {u_core_clock_mux.u_mux/A1 u_cfg_clock_mux.u_mux/A1}}
+  {scan_clk 1 {usw_port/scan_clk} {u_core_clock_mux.u_mux/A1 u_cfg_clock_mux.u_mux/A1} 20}
 }
 # in test mode the core and cfg trees' registers, behind their muxes, come together
 set cts(align) {scan_clk 1 {{u_core_clock_mux.u_mux/A1 core_clk} {u_cfg_clock_mux.u_mux/A1 cfg_clk}}}
