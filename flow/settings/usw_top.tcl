@@ -183,14 +183,16 @@ set eco(route_iterations) 12
 # core_clk's tree behind its mux, a BUFx8 to 16 loads over 77.6 um, was routed
 # over 157.3 um and read 89.4 ps at SS against the clock paths' 80 ps (run
 # top_route 21); a leaf net over 75 ps after routing is split in the ECO,
-# where at most 400 clock sinks hang below it (a split of the divided clock's
-# root on run top_route 20's database moved half its tree, and hold at TT and
-# FF fell to -16.9 and -34.0 ps), and where its driver's input reads at most
-# 60 ps, since the copy's input joins the net above. At 70 ps (release 1.1)
+# where at most 700 clock sinks hang below it (a split of the divided clock's
+# root, with half its tree below, on run top_route 20's database moved that
+# half, and hold at TT and FF fell to -16.9 and -34.0 ps; at 400, run
+# top_route 33 left a net of 18 loads and 666 sinks below at 92.5 ps, which
+# split in run 34 with hold at +8.4 ps at FF), and where its driver's input
+# reads at most 60 ps, since the copy's input joins the net above. At 70 ps (release 1.1)
 # three nets of 70.5 to 73.7 ps were split as well, within the 80 ps limit, and
 # the registers below the first of them, 391 sinks, came earliest of the tree
 set eco(clock_slew) 75
-set eco(clock_split_sinks) 400
+set eco(clock_split_sinks) 700
 set eco(clock_split_input) 60
 # the ECO's hold repair takes the delay cells that the repair after the tree
 # has, in place of strings of buffers (run top_route 13 put 5,888 buffers on
