@@ -550,6 +550,174 @@ The commit is the one at HEAD when the run started. The RTL was edited while the
      - 0 (router); sign-off drc passed at both levels
      - 10196 (top, sign-off); 6964 (partition, sign-off)
      - layouts of port_final 4 and top_route 25, byte for byte; the project's release
+   * - `port_final 5 <duty_cycle.rst>`_
+     - 2026-12-27
+     - 1df1151
+     - usw_port
+     - final
+     - -6.2 (flow, receive input at a 40% duty cycle)
+     - -0.0
+     - +7.8 (flow, FF)
+     - not recorded
+     - 0 (router)
+     - not recorded
+     - link-layer mends and the duty cycle's 343 ps between rx_clk's edges; the receive input misses
+   * - `port_final 6 <duty_cycle.rst>`_
+     - 2026-12-27
+     - 1df1151
+     - usw_port
+     - final
+     - +14.9 (flow, receive input)
+     - 0
+     - not recorded
+     - not recorded
+     - 0 (router)
+     - not recorded
+     - receive registers behind one BUFx4 of their own; the chooser's path +25.9 ps with two
+   * - `port_final 7 <duty_cycle.rst>`_
+     - 2026-12-27
+     - 2d390e8
+     - usw_port
+     - final
+     - +38.9 (flow); receive input +42.1
+     - 0
+     - +7.0 (flow, FF)
+     - not recorded
+     - 0 (router)
+     - not recorded
+     - two BUFx4, chooser picked from registers; rx_clk skew 65.4 ps and scan_clk 87.0 ps (shift) over 60 ps
+   * - `port_final 8 <duty_cycle.rst>`_
+     - 2026-12-27
+     - 614b1a4
+     - usw_port
+     - final
+     - +51.0 (flow); receive input +127.2
+     - 0
+     - +8.1 (flow, FF)
+     - not recorded
+     - 0 (router)
+     - not recorded
+     - receive budget from the pin, no buffer; skews pass; sign-off's lock check refuses the budget
+   * - `port_final 9 <duty_cycle.rst>`_
+     - 2026-12-27
+     - 25ffd97
+     - usw_port
+     - final
+     - +13.6 (flow, receive input)
+     - 0
+     - +8.4 (flow, FF)
+     - not recorded
+     - 0 (router)
+     - not recorded
+     - receive budget from the mean again, one BUFx12; scan_clk skew 68.7 ps in shift mode (limit 60); release 1.3's partition
+   * - `top_route 26 <duty_cycle.rst>`_
+     - 2026-12-27
+     - 2d390e8
+     - usw_top
+     - final
+     - +20.7 (flow, func SS)
+     - 0
+     - -11.7 (own check, shift FF)
+     - not recorded
+     - 0 (router)
+     - not recorded
+     - on port_final 7; hold buffers 7.88%, core_clk skew 70.3 ps, clock slew 132.6 ps
+   * - `top_route 27 <duty_cycle.rst>`_
+     - 2026-12-27
+     - 614b1a4
+     - usw_top
+     - final
+     - +5.2 (own check, func SS)
+     - 0
+     - +8.2 (own check, func FF)
+     - not recorded
+     - 0 (router)
+     - not recorded
+     - on port_final 8; hold buffers 7.94%, cfg_clk insertion 452.3 ps
+   * - `top_route 28 <duty_cycle.rst>`_
+     - 2026-12-27
+     - 614b1a4 and a tool option
+     - usw_top
+     - global route (stopped)
+     - -26.9 (flow, SS, after repair)
+     - -0.0
+     - not recorded
+     - not recorded
+     - not run
+     - not recorded
+     - setup repair on the global routes held to failing paths; 3,388 hold buffers there against 3,384
+   * - `top_route 29 <duty_cycle.rst>`_
+     - 2026-12-27
+     - 614b1a4 and a partition setting
+     - usw_top
+     - final
+     - -9.0 (flow, func SS, after the ECO)
+     - -0.0
+     - +10.2 (flow, func FF)
+     - not recorded
+     - 0 (router)
+     - not recorded
+     - partition's bw_* registers behind a clock buffer; 11,131 hold buffers
+   * - `top_route 30 <duty_cycle.rst>`_
+     - 2026-12-27
+     - 25ffd97 and a tree setting
+     - usw_top
+     - final
+     - +20.2 (flow, func SS)
+     - 0
+     - +10.1 (flow, func FF)
+     - not recorded
+     - 0 (router)
+     - not recorded
+     - divider feed split; 12,195 hold buffers, 45 pins over the ECO's 280 ps slew target
+   * - `top_route 31 <duty_cycle.rst>`_
+     - 2026-12-27
+     - 25ffd97
+     - usw_top
+     - final
+     - +30.8 (own check, func SS)
+     - 0
+     - -6.8 (own check, shift FF)
+     - not recorded
+     - 0 (router)
+     - not recorded
+     - on port_final 9; hold buffers 9.77%, scan_clk skew 120.4 ps across levels
+   * - `top_route 32 <duty_cycle.rst>`_
+     - 2026-12-27
+     - 906a159
+     - usw_top
+     - final
+     - +30.0 (own check, func SS)
+     - 0
+     - +8.2 (own check, shift FF)
+     - not recorded
+     - 0 (router)
+     - not recorded
+     - ECO repairs the inputs' shift hold 15 ps further; hold buffers 9.86%, scan_clk skew 120.4 ps across levels
+   * - `top_route 33 <duty_cycle.rst>`_
+     - 2026-12-27
+     - 2d38ee0
+     - usw_top
+     - final
+     - +60.6 (flow, func SS)
+     - 0
+     - +10.2 (flow, func FF)
+     - not recorded
+     - 0 (router)
+     - not recorded
+     - shift-mode balance 20 ps ahead of the partitions; hold buffers 7.16%, clock slew over 80 ps on 12 pins (92.5 ps)
+   * - `top_route 34 <duty_cycle.rst>`_
+     - 2026-12-27
+     - 7a79353
+     - usw_top
+     - final
+     - +51.3 (own check, func SS)
+     - 0
+     - +8.4 (own check, func FF); shift FF +8.2
+     - not recorded
+     - 0 (router)
+     - not recorded
+     - ECO splits clock leaves with up to 700 sinks below; own checks pass but the hold-buffer share, 7.46%; release 1.3's top
 
 Pictures of the placed levels from runs B and 2:
 
