@@ -87,29 +87,31 @@ To line up with the top's own sinks, each clock pin of a partition must see
 its clock earlier than those sinks by the insertion behind the pin. The
 partition's views give that insertion as the earliest and latest arrival at
 its sinks (``min_clock_tree_path`` and ``max_clock_tree_path``). At an input
-transition of 40 ps, the views of run port_final give:
+transition of 40 ps, the views of run port_final 9 give:
 
 ======  =============  ==============================  ==============================
 corner  pin            rising edge at the pin (ps)     falling edge at the pin (ps)
 ======  =============  ==============================  ==============================
-SS      ``core_clk``   190.5 to 222.5                  203.2 to 241.3
-SS      ``rx_clk``     165.9 to 195.4                  178.4 to 213.2
-SS      ``tx_clk``     103.9 to 109.6                  113.4 to 124.3
-TT      ``core_clk``   147.0 to 169.8                  155.2 to 183.5
-TT      ``rx_clk``     125.8 to 148.4                  131.9 to 158.9
-TT      ``tx_clk``     80.7 to 85.3                    85.9 to 94.6
-FF      ``core_clk``   122.2 to 140.4                  127.5 to 151.5
-FF      ``rx_clk``     103.1 to 121.1                  106.3 to 129.0
-FF      ``tx_clk``     67.3 to 71.5                    70.6 to 78.4
+SS      ``core_clk``   194.3 to 237.1                  206.8 to 257.6
+SS      ``rx_clk``     155.3 to 178.0                  163.7 to 195.2
+SS      ``tx_clk``     105.9 to 114.8                  114.8 to 128.0
+TT      ``core_clk``   149.1 to 181.5                  158.4 to 196.5
+TT      ``rx_clk``     117.9 to 135.5                  122.9 to 145.9
+TT      ``tx_clk``     81.6 to 88.7                    86.5 to 97.1
+FF      ``core_clk``   123.7 to 150.8                  130.7 to 163.2
+FF      ``rx_clk``     96.8 to 111.6                   100.1 to 118.8
+FF      ``tx_clk``     67.5 to 74.0                    70.7 to 80.2
 ======  =============  ==============================  ==============================
 
 The falling edge counts for the receive registers on ``rx_clk`` and the
 rising edge for every other register. The views' tables run from 0 to 320 ps
 of input transition, and at SS the latest arrival grows by 6 to 9 ps from 40
-to 80 ps. The views of run port_final were written in the functional mode
-only and have no ``scan_clk`` arc. The views that ``make handoff`` takes hold
-both modes, and the hand-off tables give ``scan_clk`` at each pin and the
-top's insertion and skew at each corner.
+to 80 ps. The views hold both modes, with ``scan_clk`` beside the functional
+clocks, and the hand-off tables give ``scan_clk`` at each pin and the top's
+insertion and skew at each corner. Inside the partition the receive
+registers hang behind a clock buffer of their own on each leaf, which brings
+their falling edge toward the mean rising arrival of ``rx_clk``'s registers,
+against which the partition's receive budget counts.
 
 Management CPU
 --------------
@@ -267,7 +269,7 @@ Design status
 
 The RTL is frozen at commit 49e892a. A later RTL change must carry its
 reason in the commit message: a report, a review finding or a failing test.
-Three changes followed the freeze. The transmitter starts a frame on its first
+Five changes followed the freeze. The transmitter starts a frame on its first
 staged beat, because the workload test found the output line 79.0% busy with
 frame data against the 88.6% of a busy line (89.1% after the change). The
 AXI handshake outputs are gated by a register that moves on ``cfg_clk``'s
@@ -276,6 +278,14 @@ rising edges, because sign-off found the gate's ``core_clk`` path to the pins
 multicycle exception skips the first clock edge (commit 82838d5), because
 the top's unit testbench, which starts from a random state, found it firing
 there with no earlier value to compare; the logic is unchanged.
+The last two mend the link layer (commits 1df1151 and 5cb302f). The transmitter
+chooses its next control beat from the kinds not yet sent in the gap,
+leaving out the beat going out, because on a busy line TC1 AFCs passed
+over a due TC0 AFC for several gaps (two TC0 AFCs 636.9 core cycles apart in
+the testbench run control_beats); a frame that fails only its length
+check counts as a CRC error; replays of both classes that start in one cycle
+count twice; and the AFC refresh arms one AFC, not two, which the testbench
+found once the chooser stopped sending the second in the same word.
 
 Release 1.2 (commit f747956, one clean build) passes the whole sign-off at
 both levels, and the project's own checks pass at both levels; the
