@@ -287,10 +287,15 @@ check counts as a CRC error; replays of both classes that start in one cycle
 count twice; and the AFC refresh arms one AFC, not two, which the testbench
 found once the chooser stopped sending the second in the same word.
 
-Release 1.2 (commit f747956, one clean build) passes the whole sign-off at
-both levels, and the project's own checks pass at both levels; the
-sign-off's pending list is empty. Release 1.0 (commit 5d0eb39) had passed
-sign-off but missed the project's clock slew check at both levels.
+Release 1.3 (the layouts that commit 7a79353 builds) passes the partition's
+whole sign-off; the top's fails its clock-pin transition at TT on 24 pins of
+one leaf (61.15 ps against 60 ps) and its levels check, which found no
+partition run on the top's copy of the partition's stream. Of the project's
+own checks it misses the top's hold-buffer share (7.46% against 7%) and the
+partition's scan_clk skew in shift mode (68.7 ps against 60 ps). These stand
+in the sign-off's pending list. Release 1.2 (commit f747956, on the RTL
+before the link layer's mends) passed the whole sign-off and every own check
+at both levels.
 
 Hand-off tables
 ---------------

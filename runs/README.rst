@@ -718,6 +718,18 @@ The commit is the one at HEAD when the run started. The RTL was edited while the
      - 0 (router)
      - not recorded
      - ECO splits clock leaves with up to 700 sinks below; own checks pass but the hold-buffer share, 7.46%; release 1.3's top
+   * - `top_route 35 <duty_cycle.rst>`_
+     - 2026-12-27
+     - 7a79353 and an ECO setting
+     - usw_top
+     - final
+     - +32.1 (own check, func SS)
+     - 0
+     - +8.4 (own check, func FF); shift FF +8.2
+     - not recorded
+     - 0 (router)
+     - not recorded
+     - ECO splits clock leaves over 68 ps at SS (75 ps in run 34): three more split, but not the leaf that sign-off reads at 61.15 ps at TT; hold buffers 7.61%; not committed
 
 Pictures of the placed levels from runs B and 2:
 

@@ -82,8 +82,9 @@ top 31     partition with the BUFx12 (commit 25ffd97)                9.77%      
                                                                                   levels
 top 32     31 and the ECO's input hold lead (commit 906a159)         9.86%        scan_clk skew 120.4 ps across levels
 top 33     32, shift-mode balance 20 ps ahead (commit 2d38ee0)       7.16%        clock slew 92.5 ps on a leaf net with 666 sinks below
-top 34     33, the ECO splits leaves with up to 700 sinks below      7.46%        none other
+top 34     33, the ECO splits leaves with up to 700 sinks below      7.46%        none other (sign-off: clock-pin transition at TT)
            (commit 7a79353)
+top 35     34, the ECO splits leaves over 68 ps at SS                7.61%        none other; sign-off's failing leaf not split
 =========  ========================================================  ===========  =======================================================
 
 .. [1] counted from the hold buffers in the ECO's database (883.3 and
@@ -118,8 +119,17 @@ Causes found on the way:
   split's bound of 400; run 34 raised the bound to 700, and the split passed
   the clock slew check (79.3 ps at SS) with hold at +8.4 ps at FF.
 
+Sign-off of run 34 (``release_1_3.rst``) read 61.15 ps of clock-pin
+transition at TT against 60 ps on 24 register clock pins of one core_clk
+leaf (clknet_leaf_56, a BUFx12 to 58 loads), which reads 70.2 ps at SS,
+under the ECO's split threshold of 75 ps. Run 35 lowered that threshold to
+68 ps: the ECO split three more leaves, but this leaf read under 68 ps when
+its first round measured it and rose to 70.2 ps with the later rounds'
+routes, and the hold buffers rose to 7.61%; the setting was not committed.
+
 Run 34's layout, on port_final 9, is the one signed off
 (``runs/release_1_3.rst``). Its flat timing passes in both modes at every
 corner, and of the project's checks it misses the hold-buffer share (7.46%
 against 7%) and the partition's scan_clk skew in shift mode (68.7 ps against
-60 ps); both stand in ``signoff/pending``.
+60 ps); these and sign-off's clock-pin transition at TT stand in
+``signoff/pending``.

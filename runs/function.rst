@@ -251,3 +251,39 @@ run, which did not reach it there with seed 1.
 
 The survivors' equivalence is a reading of the RTL, not a proof: sign-off
 did not try them, since the design is too large for its analysis.
+
+Release 1.3
+-----------
+
+The link layer's mends came with three new checks in the bench: the run
+``control_beats``, length failures in ``errors`` and a replay-count sweep at
+the end of ``replays`` (12 runs in all, sign-off's most). Each failed on the
+RTL of commit 1526cde and passes on the mended RTL; the runs' texts are in
+the commit messages of b9c54e9 and bb60ae2. Release 1.3's sign-offs
+(``release_1_3.rst``) gave:
+
+=======================================  ==================  ==================
+check                                    usw_port            usw_top
+=======================================  ==================  ==================
+bench                                    18 of 18            32 of 32 [1]_
+line / branch coverage                   99.8% / 99.3%       99.6% / 98.6%
+mutants over all modules                 30 of 30 (100%)     28 of 30 (93.3%)
+mutants in control logic                 18 of 20 (90%)      17 of 20 (85%)
+bench time in the sign-off run           50.0 s              47.5 s
+=======================================  ==================  ==================
+
+.. [1] as the top's sign-off counts its items.
+
+Survivors, as sign-off names them, with a reading of the RTL (no proof and
+no new test this time):
+
+* partition 92, ``usw_link_parser.sv`` line 52: a reset constant of the
+  input register's decode inverted; the decode is written again on the
+  first clock edge after reset, before any beat is valid.
+* partition 105, ``usw_link_tx.sv`` line 469: the reset term of the
+  sequence state stuck at 0; the same registers clear while the link is not
+  up, which holds through every reset.
+* top 13 (``reload_advance`` stuck at 1), 16 (a clock-gate input inverted in
+  port 2's replay table), 96 (the HOLD case of port 5's receiver), 97 and
+  101 (reset constants in port 0's and port 6's router): 96, 97 and 101 are
+  the survivors of release 1.2's run above; 13 and 16 are new draws.
