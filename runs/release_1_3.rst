@@ -74,7 +74,11 @@ The levels check needs the partition's own sign-off under the top's
 ``build/signoff`` on the same stream. The partition's run was made in
 another clone with its own copy of the partition's stream, and the GDS
 merge writes a stream that differs from build to build (three builds of the
-same final DEF gave three SHA-256 sums), so the check did not find it.
+same final DEF gave three SHA-256 sums), so the check did not find it. With
+the partition's report copied to the top clone's ``build/signoff/usw_port``
+and its stream in place of the clone's own copy, ``signoff run
+signoff/usw_top.toml --only levels`` passes (1 of 1, 39 s, SIGNOFF PARTIAL,
+as any run of some checks).
 
 The project's own checks (``make checks``, in the clone of run top_route 34
 at commit 7a79353, which holds the same layouts):
