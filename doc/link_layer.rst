@@ -215,10 +215,10 @@ is low. Unacknowledged frames are lost and are not counted as replays.
 state  sends                               on receiving
 =====  ==================================  =====================================================================
 HOLD   IDLE                                every beat is discarded; after ``INIT_HOLD`` cycles go to NONE
-NONE   INIT, SEEN clear, UP clear          any INIT: go to SEEN; any other beat is discarded
+NONE   INIT, SEEN clear, UP clear          INIT with UP clear: go to SEEN; any other beat is discarded
 SEEN   INIT, SEEN set, UP clear            INIT with SEEN set, once ``cfg_ready`` is high: go to UP;
                                            any other beat is discarded
-UP     frames, AFC, NAC                    INIT with SEEN clear: restart, go to SEEN;
+UP     frames, AFC, NAC                    INIT with SEEN clear: restart, go to NONE;
                                            INIT with SEEN set and UP clear: send an INIT with SEEN and UP set
                                            after it; INITs that arrive before that answer leaves share it;
                                            INIT with UP set: ignored
@@ -227,7 +227,7 @@ UP     frames, AFC, NAC                    INIT with SEEN clear: restart, go to 
 Every reset that clears link state enters HOLD: ``core_rst_n``,
 ``rx_rst_n``, ``tx_rst_n``, and ``link_ok`` going low for any other reason.
 ``INIT_HOLD`` counts from the rise of ``link_ok``. A restart caused by an INIT
-with SEEN clear enters SEEN directly, since that INIT has been received. On
+with SEEN clear goes to NONE at once, without HOLD. On
 entering UP the credit count of each class is loaded, and the partition
 raises ``cr_link_up`` once ``xo_quiet`` is high.
 
@@ -264,10 +264,12 @@ fixed and run again. The changes against the draft are these.
   everything, and the replay pointer then named an empty table entry
   (``empty-replay``).
 
-Two further changes were checked and found unnecessary. A restart from UP
-may enter SEEN, as the draft has it, rather than NONE, and NONE need not
-ignore INIT with UP set, because no such beat reaches NONE once HOLD is in
-place. Both were run as variants of the message model with no error.
+Two further changes stand in the receiver, though the models found them
+unnecessary: it restarts from UP into NONE, and in NONE it ignores an INIT
+with UP set. The draft's
+restart into SEEN and its NONE that takes any INIT also ran without error in
+the message model, because no INIT with UP set reaches NONE once HOLD is in
+place.
 
 The credit count is taken while the router is idle. This was found by
 reasoning, since the message model treats a frame as one message. The AFC
