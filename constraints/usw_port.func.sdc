@@ -54,14 +54,15 @@ set_timing_derate -late 1.10 -cell_delay [get_lib_cells */fakeram_256x64]
 source /opt/signoff/sdc.tcl
 
 # RMMI receive and transmit
-# the PHY's budgets at the pin are counted here from the mean arrival of each
-# PHY clock at the registers. That takes the insertion delay off the receive
-# window and adds it to the transmit one, and the top holds both interfaces to
-# the pin.
+# the receive budget counts from rx_clk at the partition's pin, which the PHY
+# drives across the partition's outward edge. At a 40% duty cycle the falling
+# edge leaves 172 ps of the window, which the tree's insertion to the receive
+# registers widens and which the mean arrival would take away. The transmit
+# budget counts from the mean arrival of tx_clk at the registers, which adds
+# the insertion delay to its window. The top holds both interfaces to its pins.
 set rmmi_receive [get_ports {rmmi_rx_data[*] rmmi_rx_flag[*]}]
-set receive_outside [at_mean_arrival rx_clk]
-set_input_delay {*}$receive_outside -max 1200 $rmmi_receive
-set_input_delay {*}$receive_outside -min 150 $rmmi_receive
+set_input_delay -clock rx_clk -max 1200 $rmmi_receive
+set_input_delay -clock rx_clk -min 150 $rmmi_receive
 
 set rmmi_transmit [get_ports {rmmi_tx_data[*] rmmi_tx_flag[*]}]
 set transmit_outside [at_mean_arrival tx_clk]

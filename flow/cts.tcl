@@ -683,56 +683,6 @@ if {[info exists cts(balance)]} {
   check_placement -verbose
 }
 
-# registers that capture on the clock's falling edge come later where the
-# level names them: on each leaf net their clock pins get buffers of their own,
-# which take the edge toward the mean arrival of the clock's registers, against
-# which the port budgets count
-if {[info exists cts(late_registers)]} {
-  lassign $cts(late_registers) pattern late_master late_stages
-  set master [[ord::get_db] findMaster $late_master]
-  set leaves {}
-  foreach inst [$block getInsts] {
-    if {![string match $pattern [string map {\\ ""} [$inst getName]]]} {
-      continue
-    }
-    foreach iterm [$inst getITerms] {
-      if {[[$iterm getMTerm] getSigType] eq "CLOCK" && [$iterm getNet] ne "NULL"} {
-        dict lappend leaves [[$iterm getNet] getName] $iterm
-      }
-    }
-  }
-  set late_buffers 0
-  set late_pins 0
-  dict for {net_name iterms} $leaves {
-    set x 0
-    set y 0
-    foreach iterm $iterms {
-      lassign [pin_location $iterm] pin_x pin_y
-      set x [expr {$x + $pin_x / [llength $iterms]}]
-      set y [expr {$y + $pin_y / [llength $iterms]}]
-    }
-    set net [$block findNet $net_name]
-    for {set stage 0} {$stage < $late_stages} {incr stage} {
-      set buffer [odb::dbInst_create $block $master clkbuf_late_[incr late_buffers]]
-      set late_net [odb::dbNet_create $block clknet_late_$late_buffers]
-      $late_net setSigType CLOCK
-      [$buffer findITerm A] connect $net
-      [$buffer findITerm Y] connect $late_net
-      $buffer setLocation [expr {int($x)}] [expr {int($y)}]
-      $buffer setPlacementStatus PLACED
-      set net $late_net
-    }
-    foreach iterm $iterms {
-      $iterm disconnect
-      $iterm connect $net
-    }
-    incr late_pins [llength $iterms]
-  }
-  puts "cts: $late_pins clock pins matching $pattern behind $late_buffers buffers of their own"
-  detailed_placement
-  check_placement -verbose
-}
-
 # the test clock's nets keep their buffers
 # in the functional mode the test clock's nets are data to the repairs, which
 # rebuffered them after the tree and undid the balance (in a partition's test

@@ -39,6 +39,13 @@ modes = ["shift"]
 period_ns = 10.0
 uncertainty_ns = [0.010, 0.300]
 
+# RMMI receive, timed from rx_clk at the pin
+[[timing.port]]
+name = ["rmmi_rx_data*", "rmmi_rx_flag*"]
+modes = ["func"]
+input_ns = [0.15, 1.20]
+against = "pin"
+
 # drivers and loads of every port, in every mode
 [[timing.port]]
 name = ["*"]

@@ -18,12 +18,8 @@ sdc = ["constraints/usw_port.shift.sdc"]
 name = "fakeram_256x64"
 model = ["tb/macros/fakeram_256x64.sv"]
 
-# RMMI, the chip's numbers, counted from the mean PHY clock arrival
-[[timing.port]]
-name = ["rmmi_rx_data*", "rmmi_rx_flag*"]
-modes = ["func"]
-input_ns = [0.15, 1.20]
-
+# RMMI transmit, the chip's numbers, counted from the mean tx_clk arrival (the
+# receive inputs count from rx_clk at the pin, in the limits file)
 [[timing.port]]
 name = ["rmmi_tx_data*", "rmmi_tx_flag*"]
 modes = ["func"]

@@ -108,13 +108,6 @@ set cts(test_feed_buffer) BUFx12_ASAP7_75t_SL
 set cts(balance_buffer) BUFx4_ASAP7_75t_SL
 set cts(balance_step) 20
 set cts(balance_limit) 12
-# the receive registers capture on rx_clk's falling edge, which reached them
-# 35 ps ahead of the mean rising arrival that the receive budget counts from,
-# and at a 40% duty cycle that window came 6.2 ps short at SS: each leaf's
-# receive registers get a BUFx12 of their own (+13.6 ps at SS in the flow). Two
-# BUFx4 gave +42.1 ps and one +17.0 ps, but took scan_clk's skew in shift
-# mode, where these registers come last, to 87.0 and 79.2 ps
-set cts(late_registers) {u_lane_merge.capture_* BUFx12_ASAP7_75t_SL 1}
 
 # timing repair, in ps
 set repair(setup_margin) 10
