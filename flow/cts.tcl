@@ -187,10 +187,96 @@ foreach iterm $test_loads {
   puts "cts: [[$iterm getInst] getName]/[[$iterm getMTerm] getName] back on $test_clock at its root"
 }
 
+# a divided clock's register drives its own tree's root and data loads (its
+# next state, and the scan path to scan_out where it ends a chain); loads more
+# than cts(divider_feed_reach) um away go behind a cts(divider_feed_buffer)
+# beside the register, once the timing repair's buffers that placement put on
+# that net are gone, and the register's output net is kept as it is, so that
+# the repairs do not put the far loads' wire, or a buffer for it, into the
+# divided clock's path
+if {[info exists cts(divider_feed_buffer)]} {
+  set microns [$block getDbUnitsPerMicron]
+  set feed_master [[ord::get_db] findMaster $cts(divider_feed_buffer)]
+  set feeds 0
+  set dividers {}
+  foreach inst [$block getInsts] {
+    set name [string map {\\ ""} [$inst getName]]
+    foreach tap $cts(divider_taps) {
+      if {[string match [lindex $tap 0] $name] && [lsearch -exact $dividers $inst] < 0} {
+        lappend dividers $inst
+      }
+    }
+  }
+  foreach inst $dividers {
+    set name [string map {\\ ""} [$inst getName]]
+    foreach output [$inst getITerms] {
+      set net [$output getNet]
+      if {![$output isOutputSignal] || $net eq "NULL"} {
+        continue
+      }
+      # buffers that placement's repairs put on the net go first, their loads onto the net
+      foreach iterm [$net getITerms] {
+        set load [$iterm getInst]
+        if {![$iterm isInputSignal] || ![string match BUF* [[$load getMaster] getName]]
+            || ![string match rebuffer* [$load getName]]} {
+          continue
+        }
+        set buffered_net [[$load findITerm Y] getNet]
+        if {$buffered_net ne "NULL" && [llength [$buffered_net getBTerms]] > 0} {
+          continue
+        }
+        if {$buffered_net ne "NULL"} {
+          foreach moved [$buffered_net getITerms] {
+            if {[$moved getInst] ne $load} {
+              $moved disconnect
+              $moved connect $net
+            }
+          }
+          odb::dbNet_destroy $buffered_net
+        }
+        odb::dbInst_destroy $load
+      }
+      lassign [pin_location $output] x y
+      set far {}
+      foreach iterm [$net getITerms] {
+        if {![$iterm isInputSignal]} {
+          continue
+        }
+        lassign [pin_location $iterm] load_x load_y
+        if {double(abs($load_x - $x) + abs($load_y - $y)) / $microns > $cts(divider_feed_reach)} {
+          lappend far $iterm
+        }
+      }
+      set buffered [expr {[llength $far] > 0 || [llength [$net getBTerms]] > 0}]
+      if {$buffered} {
+        set buffer [odb::dbInst_create $block $feed_master clkbuf_divider_feed_[incr feeds]]
+        set feed_net [odb::dbNet_create $block divider_feed_$feeds]
+        foreach iterm $far {
+          $iterm disconnect
+          $iterm connect $feed_net
+        }
+        foreach bterm [$net getBTerms] {
+          $bterm disconnect
+          $bterm connect $feed_net
+        }
+        [$buffer findITerm A] connect $net
+        [$buffer findITerm Y] connect $feed_net
+        $buffer setLocation {*}[$inst getLocation]
+        $buffer setPlacementStatus PLACED
+      }
+      $net setDoNotTouch 1
+      puts [format "cts: %s/%s keeps %d near loads, %d further ones behind %s" $name [[$output getMTerm] getName] \
+        [expr {[llength [$net getITerms]] - 1 - $buffered}] [llength $far] $cts(divider_feed_buffer)]
+    }
+  }
+  detailed_placement
+}
+
 # a trunk net of the tree (at most cts(clone_loads) loads) whose pins span more
 # than cts(clone_span) um gets a copy of its driver for each load after the
 # first; the copies stand beside the driver, on the same input, and each
-# drives one load, so that no pin of the trunk hangs on the whole span's wire
+# drives one load, so that no pin of the trunk hangs on the whole span's wire.
+# Each copy's net takes the non-default rule of the net that it splits
 if {[info exists cts(clone_span)]} {
   set microns [$block getDbUnitsPerMicron]
   set clone_nets {}
@@ -230,6 +316,11 @@ if {[info exists cts(clone_span)]} {
       set copy [odb::dbInst_create $block [$inst getMaster] "[$inst getName]_copy_$index"]
       set copy_net [odb::dbNet_create $block "[$net getName]_copy_$index"]
       $copy_net setSigType CLOCK
+      # the copy's wire keeps the rule that the tree gave the net
+      set rule [$net getNonDefaultRule]
+      if {$rule ne "NULL"} {
+        $copy_net setNonDefaultRule $rule
+      }
       [$copy findITerm A] connect $input_net
       [$copy findITerm Y] connect $copy_net
       $load disconnect
@@ -562,6 +653,25 @@ proc register_mean {clock skipped} {
   return [group_mean [own_register_pins $clock $skipped]]
 }
 
+# where a balanced pin's registers should come against the top's mean, in ps:
+# cts(balance_offsets) holds {clock pattern offset} entries, by master or
+# instance pin name, first match wins
+proc balance_offset {clock iterm} {
+  if {![info exists ::cts(balance_offsets)]} {
+    return 0.0
+  }
+  set inst [$iterm getInst]
+  set pin_name [[$iterm getMTerm] getName]
+  set names [list [[$inst getMaster] getName]/$pin_name [string map {\\ ""} [$inst getName]]/$pin_name]
+  foreach entry $::cts(balance_offsets) {
+    lassign $entry entry_clock pattern offset
+    if {$entry_clock eq $clock && ([string match $pattern [lindex $names 0]] || [string match $pattern [lindex $names 1]])} {
+      return $offset
+    }
+  }
+  return 0.0
+}
+
 # the pins of one entry, by master or instance name, with their instances' insertion, as {iterm pin insertion}
 proc balance_pins {patterns} {
   set found {}
@@ -667,15 +777,16 @@ if {[info exists cts(balance)]} {
     foreach entry $balanced {
       lassign $entry iterm pin insertion
       set arrival [expr {[get_property $pin arrival_max_rise] + $insertion}]
+      set offset [balance_offset $clock $iterm]
       set added 0
-      while {$target - $arrival > $cts(balance_step) / 2.0 && $added < $cts(balance_limit)} {
+      while {$target + $offset - $arrival > $cts(balance_step) / 2.0 && $added < $cts(balance_limit)} {
         buffer_pin $iterm
         incr added
         estimate_parasitics -placement
         set arrival [expr {[get_property $pin arrival_max_rise] + $insertion}]
       }
-      puts [format "cts: %s/%s at %.1f ps with %.1f ps inside, %d buffers added" \
-        [[$iterm getInst] getName] [[$iterm getMTerm] getName] [expr {$arrival - $insertion}] $insertion $added]
+      puts [format "cts: %s/%s at %.1f ps with %.1f ps inside, %d buffers added (aim %+.0f ps)" \
+        [[$iterm getInst] getName] [[$iterm getMTerm] getName] [expr {$arrival - $insertion}] $insertion $added $offset]
     }
   }
   set_case_analysis 0 [get_ports $cts(test_select)]

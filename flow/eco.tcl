@@ -222,8 +222,10 @@ proc sinks_below {net} {
 # reads over eco(clock_split_input) ps, since the copy's input joins that net:
 # a trunk split in the ECO moved the arrival of half a tree, and hold at TT and
 # FF fell to -16.9 and -34.0 ps after the route (on run top_route 20's
-# database)
-proc slow_clock_nets {} {
+# database). Leaf nets, whose loads are all clock sinks (register, gate and
+# memory clock pins), are named over eco(clock_leaf_slew) ps where the level
+# sets it; with leaves_only set, only they are named
+proc slow_clock_nets {{leaves_only 0}} {
   set found {}
   if {![info exists ::eco(clock_slew)]} {
     return $found
@@ -243,7 +245,8 @@ proc slow_clock_nets {} {
         set worst $slew
       }
     }
-    if {$worst <= $::eco(clock_slew)} {
+    set leaf_slew [expr {[info exists ::eco(clock_leaf_slew)] ? $::eco(clock_leaf_slew) : $::eco(clock_slew)}]
+    if {$worst <= min($::eco(clock_slew), $leaf_slew)} {
       continue
     }
     set driver ""
@@ -256,6 +259,10 @@ proc slow_clock_nets {} {
       }
     }
     set sinks [sinks_below $net]
+    set leaf [expr {$sinks == $loads}]
+    if {($leaves_only && !$leaf) || $worst <= ($leaf ? $leaf_slew : $::eco(clock_slew))} {
+      continue
+    }
     # the copy's input joins the net above, whose wire is routed again too
     set input_slew 0
     if {$driver ne ""} {
@@ -537,10 +544,16 @@ proc eco_round {stage slew_count} {
   if {$stage eq "eco_after"} {
     set split_nets [balance_clock_trees]
     lappend split_nets {*}[split_clock_nets [slow_clock_nets]]
-  } elseif {$stage eq "eco_after_2"} {
+  } else {
     # the first round's splits and routes move branches again: the second
-    # round balances on its wires, and later rounds leave the trees alone
-    set split_nets [balance_clock_trees]
+    # round balances on its wires, and later rounds leave the trunks alone.
+    # Leaf nets that the earlier rounds' routes took over their threshold are
+    # split in every round: their loads are clock sinks alone, so only their
+    # own wire and the stub on the net above are routed again
+    if {$stage eq "eco_after_2"} {
+      set split_nets [balance_clock_trees]
+    }
+    lappend split_nets {*}[split_clock_nets [slow_clock_nets 1]]
   }
   # the level may give the ECO delay cells and a margin of its own for hold
   if {[info exists eco(hold_cells)]} {
@@ -655,11 +668,12 @@ if {[sta::worst_slack_cmd min] >= 0 && ($slew_count == 0 || ![info exists eco(sl
     set slew_count [slew_count]
     set hold [worst_hold]
     set trees_over [expr {$round == 2 ? [balance_clock_trees 1] : 0}]
-    if {($slew_count == 0 || ![info exists eco(slew_buffer)]) && $hold >= 0 && $trees_over == 0} {
+    set slow_leaves [llength [slow_clock_nets 1]]
+    if {($slew_count == 0 || ![info exists eco(slew_buffer)]) && $hold >= 0 && $trees_over == 0 && $slow_leaves == 0} {
       break
     }
-    puts [format "eco: round %d, %d pins over their slew limit, hold at %.1f ps and %d clock trees over their window after routing" \
-      $round $slew_count $hold $trees_over]
+    puts [format "eco: round %d, %d pins over their slew limit, hold at %.1f ps, %d clock trees over their window and %d clock leaf nets over the split threshold after routing" \
+      $round $slew_count $hold $trees_over $slow_leaves]
     eco_round eco_after_$round $slew_count
   }
 }

@@ -123,6 +123,12 @@ set cts(macro_buffer) BUFx8_ASAP7_75t_SL
 # the divider clocked six buffer levels ahead of the leaves, just below the first
 # buffer of the tree, so that cfg_clk's own tree ends about where core_clk's does
 set cts(divider_taps) {{u_cfg_clock.u_cfg_div.divided* 6}}
+# the divider's output also feeds the scan path to scan_out, 67 um away, and
+# the repair after the tree put a BUFx2 for that wire into cfg_clk's path
+# (49.8 ps, and a 127.5 ps edge at the inverter to the mux, at SS): loads
+# beyond 15 um go behind a BUFx4 of their own
+set cts(divider_feed_buffer) BUFx4_ASAP7_75t_SL
+set cts(divider_feed_reach) 15
 # scan_clk gets a tree of its own to the partitions' scan_clk pins, which the
 # top's registers meet behind the clock muxes
 set cts(test_clock) {scan_clk 10000}
@@ -134,10 +140,13 @@ set cts(test_select) test_mode
 # partitions missed hold on 1,480 endpoints after routing, and 5,353 of the
 # top's 13,117 hold buffers hung straight on partition outputs, while the
 # paths into the partitions needed none (run top_route 31): the top's
-# registers stay 20 ps, about a buffer, ahead of the partitions' latest
+# registers stay at least 55 ps ahead of the partitions' latest. At 20 ps
+# (two feed buffers more) the ECO's first round still put 3,556 hold buffers
+# on shift paths out of the partitions into the top's registers behind clock
+# gates, which came after the partitions' in shift mode (run top_route 37)
 set cts(balance) {
   {core_clk 0 {usw_port/core_clk fakeregfile_128x64/wclk fakeregfile_128x64/rclk}}
-  {scan_clk 1 {usw_port/scan_clk} {u_core_clock_mux.u_mux/A1 u_cfg_clock_mux.u_mux/A1} 20}
+  {scan_clk 1 {usw_port/scan_clk} {u_core_clock_mux.u_mux/A1 u_cfg_clock_mux.u_mux/A1} 55}
 }
 # in test mode the core and cfg trees' registers, behind their muxes, come together
 set cts(align) {scan_clk 1 {{u_core_clock_mux.u_mux/A1 core_clk} {u_cfg_clock_mux.u_mux/A1 cfg_clk}}}
@@ -151,6 +160,19 @@ set cts(test_feed_buffer) BUFx12_ASAP7_75t_SL
 set cts(balance_buffer) BUFx4_ASAP7_75t_SL
 set cts(balance_step) 20
 set cts(balance_limit) 12
+# in the functional mode the partitions' registers aim 25 ps after the top's
+# mean and the memories' clock pins 20 ps ahead of it. At the mean, the top's
+# write registers behind clock gates came up to 65 ps after the partitions'
+# registers at FF, and the memories' clocks 34 ps after their data registers
+# (hold time 50 ps), which took 4,903 and 3,277 hold buffers; the paths into
+# the partitions met hold by 50 ps at FF and those out of them setup by 80 ps
+# at SS. A memory pin that is balanced takes a whole BUFx4 on its 25 fF pin,
+# and three such pins came last of the top's sinks, 65.9 ps after the first
+# (runs top_route 36 and 43, runs/release_1_4.rst)
+set cts(balance_offsets) {
+  {core_clk usw_port/core_clk 25}
+  {core_clk fakeregfile_128x64/* -20}
+}
 
 # timing repair, in ps
 set repair(setup_margin) 10
@@ -192,6 +214,14 @@ set eco(route_iterations) 12
 # three nets of 70.5 to 73.7 ps were split as well, within the 80 ps limit, and
 # the registers below the first of them, 391 sinks, came earliest of the tree
 set eco(clock_slew) 75
+# register clock pins may see 60 ps of transition at TT, and a leaf net read
+# 70.2 ps at SS and 61.15 ps at TT on run top_route 34: leaf nets, whose loads
+# are all clock sinks, are split over 66 ps at SS (about 57.5 ps at TT), in
+# every round of the ECO, since later rounds' routes can slow them. Nets that
+# also drive tree buffers keep the 75 ps: split at 66 ps (run top_route 41),
+# two of them loaded the trunk above, whose other leaf buffer read 84.6 ps,
+# and the ECO's balance then left core_clk's skew at 72.3 ps at SS
+set eco(clock_leaf_slew) 66
 set eco(clock_split_sinks) 700
 set eco(clock_split_input) 60
 # the ECO's hold repair takes the delay cells that the repair after the tree
