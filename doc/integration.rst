@@ -87,20 +87,20 @@ To line up with the top's own sinks, each clock pin of a partition must see
 its clock earlier than those sinks by the insertion behind the pin. The
 partition's views give that insertion as the earliest and latest arrival at
 its sinks (``min_clock_tree_path`` and ``max_clock_tree_path``). At an input
-transition of 40 ps, the views of run port_final 9 give:
+transition of 40 ps, the views of run port_final 10 give:
 
 ======  =============  ==============================  ==============================
 corner  pin            rising edge at the pin (ps)     falling edge at the pin (ps)
 ======  =============  ==============================  ==============================
-SS      ``core_clk``   194.3 to 237.1                  206.8 to 257.6
-SS      ``rx_clk``     155.3 to 178.0                  163.7 to 195.2
-SS      ``tx_clk``     105.9 to 114.8                  114.8 to 128.0
-TT      ``core_clk``   149.1 to 181.5                  158.4 to 196.5
-TT      ``rx_clk``     117.9 to 135.5                  122.9 to 145.9
-TT      ``tx_clk``     81.6 to 88.7                    86.5 to 97.1
-FF      ``core_clk``   123.7 to 150.8                  130.7 to 163.2
-FF      ``rx_clk``     96.8 to 111.6                   100.1 to 118.8
-FF      ``tx_clk``     67.5 to 74.0                    70.7 to 80.2
+SS      ``core_clk``   195.7 to 239.7                  208.2 to 260.2
+SS      ``rx_clk``     146.9 to 173.6                  155.9 to 188.2
+SS      ``tx_clk``     106.2 to 115.5                  115.0 to 128.8
+TT      ``core_clk``   150.5 to 183.3                  159.5 to 198.6
+TT      ``rx_clk``     111.6 to 131.9                  116.8 to 141.3
+TT      ``tx_clk``     81.8 to 89.2                    86.8 to 97.7
+FF      ``core_clk``   124.8 to 152.2                  131.4 to 164.6
+FF      ``rx_clk``     91.6 to 108.7                   94.8 to 115.5
+FF      ``tx_clk``     67.7 to 74.5                    71.0 to 80.7
 ======  =============  ==============================  ==============================
 
 The falling edge counts for the receive registers on ``rx_clk`` and the
@@ -108,10 +108,9 @@ rising edge for every other register. The views' tables run from 0 to 320 ps
 of input transition, and at SS the latest arrival grows by 6 to 9 ps from 40
 to 80 ps. The views hold both modes, with ``scan_clk`` beside the functional
 clocks, and the hand-off tables give ``scan_clk`` at each pin and the top's
-insertion and skew at each corner. Inside the partition the receive
-registers hang behind a clock buffer of their own on each leaf, which brings
-their falling edge toward the mean rising arrival of ``rx_clk``'s registers,
-against which the partition's receive budget counts.
+insertion and skew at each corner. The partition's receive budget counts
+from ``rx_clk`` at its pin, as the top's does, and its transmit budget from
+the mean arrival of ``tx_clk`` at its registers.
 
 Management CPU
 --------------
