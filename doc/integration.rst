@@ -144,10 +144,9 @@ only where the bump map is aligned to the strap grid, which holds for the
 Sign-off judges the static drop of each level alone: the partition from its
 M6 pins (0.5% of VDD) and the top from its M9 pins (1.4%), each strap fed
 along its whole length. The chip's own grid and bumps are therefore outside
-these figures. Release 1.2's sign-off reads 1.30% of VDD (9.08 mV) and 1.26%
-of VSS at the top, within its share of 1.4% (run top_route 9 read 1.41% at
-one buffer macro, before the macros' denser M5 straps), and 0.17% in the
-partition, within its 0.5%.
+these figures. Release 1.4's sign-off reads 1.30% of VDD (9.10 mV) and 1.26%
+of VSS at the top, within its share of 1.4%, and 0.19% in the partition,
+within its 0.5%.
 
 Reset sequence
 --------------
@@ -203,52 +202,52 @@ Shift runs at 100 MHz. The tester drives ``scan_in`` and samples
 ``scan_out`` with 4.0 ns of the 10 ns period outside the block each way,
 counted from the mean arrival of ``scan_clk`` at the top's registers, with
 0 ns of hold. Only the functional and shift modes are constrained, so
-capture on ``scan_clk`` is not timed. In release 1.2 the project's flat
-timing across both levels meets shift-mode hold at every corner (+25.8,
-+14.2 and +7.1 ps at SS, TT and FF), paths out of the partitions into the
+capture on ``scan_clk`` is not timed. On release 1.4 the project's flat
+timing across both levels meets shift-mode hold at every corner (+18.8,
++15.1 and +7.3 ps at SS, TT and FF), paths out of the partitions into the
 top's registers included, and a capture pulse meets the same skew. In functional
 operation ``test_mode`` and ``scan_en`` are low, and ``scan_en`` and
 ``scan_in`` change only while the functional clocks are stopped.
 
 Each chain of a partition holds the flops of one clock domain only. A chain
 marked inverting delivers the complement of what was shifted in. The
-partition's chains, from run port_final:
+partition's chains, from run port_final 10:
 
 =====  ============  =====  =========
 chain  domain        flops  inverting
 =====  ============  =====  =========
 0      ``tx_clk``    169    yes
-1      ``core_clk``  1306   no
-2      ``core_clk``  1306   no
-3      ``core_clk``  1305   yes
-4      ``core_clk``  1305   yes
-5      ``rx_clk``    733    yes
-6      ``core_clk``  1306   no
+1      ``core_clk``  1308   no
+2      ``core_clk``  1307   yes
+3      ``core_clk``  1308   no
+4      ``core_clk``  1307   yes
+5      ``core_clk``  1308   no
+6      ``core_clk``  1308   no
 7      ``rx_clk``    732    no
-8      ``core_clk``  1305   yes
-9      ``core_clk``  1306   no
-10     ``core_clk``  1306   no
+8      ``core_clk``  1307   yes
+9      ``rx_clk``    733    yes
+10     ``core_clk``  1307   yes
 =====  ============  =====  =========
 
-Chains 5 and 7 begin with the falling-edge receive registers, which take
+Chains 7 and 9 begin with the falling-edge receive registers, which take
 their first bit on the falling edge of ``scan_clk``. The top's own chains,
-from run top_route 9 (runs top_route 17 and 25 give the same lengths and inversions):
+from run top_route 44:
 
 ===================================  ============  ==============  =========
 chains                               domain        flops           inverting
 ===================================  ============  ==============  =========
 88                                   none          0               no
 89, 93, 96                           ``core_clk``  1319 each       yes
-91, 92, 94, 95, 97, 98, 99           ``core_clk``  1318 each       no
-90                                   ``cfg_clk``   622             no
+90, 92, 94, 95, 97, 98, 99           ``core_clk``  1318 each       no
+91                                   ``cfg_clk``   622             no
 ===================================  ============  ==============  =========
 
 The top's 13,805 flops fill eleven chains of at most 1,400 flops and one
 clock domain each, so chain 88 holds no flop, and ``scan_in[88]`` is buffered
 straight to ``scan_out[88]``. The ``cfg_clk`` divider register, clocked from
-``core_clk``, ends chain 91. The project's shift simulation passed through all
-100 chains on the netlists of release 1.2 (the layouts of runs port_final 4
-and top_route 25).
+``core_clk``, ends chain 90. The project's shift simulation passes through
+all 100 chains on the netlists of release 1.4 (the layouts of runs
+port_final 10 and top_route 44).
 
 Estimates
 ---------
@@ -259,8 +258,9 @@ Power grid). The figures that rest on them are estimates:
 
 * setup and hold on paths into and out of the buffer and replay macros at
   SS and FF, and the hold buffers at the macro inputs at FF
-* the power of both levels (the partition drew 16.09 mW at TT on the
-  workload in release 1.2)
+* the power of both levels (16.07 mW for the partition and 338.3 mW for the
+  top at TT on the workload in release 1.4, 319.6 mW of the top's in the
+  blocks that it places, partitions and memories)
 * the IR drop of both levels, given under Supply
 
 Design status
@@ -286,15 +286,9 @@ check counts as a CRC error; replays of both classes that start in one cycle
 count twice; and the AFC refresh arms one AFC, not two, which the testbench
 found once the chooser stopped sending the second in the same word.
 
-Release 1.3 (the layouts that commit 7a79353 builds) passes the partition's
-whole sign-off; the top's fails its clock-pin transition at TT on 24 pins of
-one leaf (61.15 ps against 60 ps) and its levels check, which found no
-partition run on the top's copy of the partition's stream. Of the project's
-own checks it misses the top's hold-buffer share (7.46% against 7%) and the
-partition's scan_clk skew in shift mode (68.7 ps against 60 ps). These stand
-in the sign-off's pending list. Release 1.2 (commit f747956, on the RTL
-before the link layer's mends) passed the whole sign-off and every own check
-at both levels.
+Release 1.4 (the layouts that commit b897cfc builds, runs port_final 10 and
+top_route 44) passes the whole sign-off at both levels and every one of the
+project's own checks, in one ``make signoff`` from a clean checkout.
 
 Hand-off tables
 ---------------

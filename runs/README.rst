@@ -730,6 +730,126 @@ The commit is the one at HEAD when the run started. The RTL was edited while the
      - 0 (router)
      - not recorded
      - ECO splits clock leaves over 68 ps at SS (75 ps in run 34): three more split, but not the leaf that sign-off reads at 61.15 ps at TT; hold buffers 7.61%; not committed
+   * - `port_final 10 <release_1_4.rst>`_
+     - 2026-12-27
+     - d52139e
+     - usw_port
+     - final
+     - +51.0 (flow, SS); receive input +127.2
+     - 0
+     - +8.1 (flow, FF)
+     - not recorded
+     - 0 (router)
+     - not recorded
+     - receive budget from rx_clk at the pin, no clock buffer of the receive registers' own; scan_clk skew 44.1 ps in shift mode; release 1.4's partition
+   * - `top_route 36 <release_1_4.rst>`_
+     - 2026-12-27
+     - d52139e and an ECO setting
+     - usw_top
+     - final
+     - not recorded (own flat timing passes)
+     - 0
+     - not recorded (own flat timing passes)
+     - not recorded
+     - 0 (router)
+     - not recorded
+     - on port_final 10; hold buffers 7.87%, cfg_clk insertion 450.7 ps, clock slew 80.6 ps at a trunk copy's load
+   * - `top_route 37 <release_1_4.rst>`_
+     - 2026-12-27
+     - d52139e and tree and ECO settings
+     - usw_top
+     - final
+     - not recorded
+     - 0
+     - not recorded
+     - not recorded
+     - 0 (router)
+     - not recorded
+     - partitions 25 ps late and memories 20 ps early in the functional balance; hold buffers 7.17%
+   * - `top_route 38 <release_1_4.rst>`_
+     - 2026-12-27
+     - d52139e and tree and ECO settings
+     - usw_top
+     - final
+     - not recorded
+     - 0
+     - not recorded
+     - not recorded
+     - 0 (router)
+     - not recorded
+     - memory clock leaves a tree level higher; the ECO put 12,302 hold buffers; dropped
+   * - `top_route 39 <release_1_4.rst>`_
+     - 2026-12-27
+     - d52139e and tree and ECO changes
+     - usw_top
+     - final
+     - not recorded
+     - 0
+     - not recorded
+     - not recorded
+     - 0 (router)
+     - not recorded
+     - shift-mode lead 40 ps, divider's far loads behind a buffer, copies keep the wire rule; hold buffers 7.45%, core_clk skew 63.1 ps, clock slew 82.0 ps
+   * - `top_route 40 <release_1_4.rst>`_
+     - 2026-12-27
+     - d52139e and tree and ECO changes
+     - usw_top
+     - final
+     - not recorded (own flat timing passes)
+     - 0
+     - not recorded (own flat timing passes)
+     - not recorded
+     - 0 (router)
+     - not recorded
+     - shift-mode lead 55 ps, 6 threads, in a copy of the working folder; hold buffers 5.31%, every own check of the top passes; final DEF the same as run 44's
+   * - `top_route 41 <release_1_4.rst>`_
+     - 2026-12-27
+     - d52139e and tree and ECO changes
+     - usw_top
+     - final
+     - not recorded
+     - 0
+     - not recorded
+     - not recorded
+     - 0 (router)
+     - not recorded
+     - memories at the mean, ECO splits every net that drives clock sinks over 66 ps; hold buffers 6.21%, core_clk skew 72.3 ps, clock slew 84.6 ps
+   * - `top_route 42 <release_1_4.rst>`_
+     - 2026-12-27
+     - d52139e and tree and ECO changes
+     - usw_top
+     - floorplan (stopped)
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run
+     - run 41 with up to two ECO rounds more; stopped once run 41's checks were read
+   * - `top_route 43 <release_1_4.rst>`_
+     - 2026-12-27
+     - d52139e and tree and ECO changes
+     - usw_top
+     - final
+     - not recorded
+     - 0
+     - not recorded
+     - not recorded
+     - 0 (router)
+     - not recorded
+     - run 40 with the memories at the mean; hold buffers 5.57%, core_clk skew 65.9 ps (memory pins behind a balance BUFx4 last)
+   * - `top_route 44 <release_1_4.rst>`_
+     - 2026-12-27
+     - 6da13cc
+     - usw_top
+     - final
+     - +23.9 (flow final report, SS)
+     - 0
+     - +10.2 (flow, FF)
+     - 1,230 tracks on 999 edges (global route)
+     - 0 (router, after each ECO round)
+     - 9,999.5 (own check)
+     - run 40 at 8 threads in the working folder, final DEF 7b69466d..., the same as run 40's; release 1.4's top
 
 Pictures of the placed levels from runs B and 2:
 
@@ -737,6 +857,6 @@ Pictures of the placed levels from runs B and 2:
 
 .. image:: usw_top_place.png
 
-Picture of the routed partition from run port_final 4 (release 1.2's partition):
+Picture of the routed partition from run port_final 10 (release 1.4's partition):
 
 .. image:: usw_port_route.png

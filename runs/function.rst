@@ -287,3 +287,16 @@ no new test this time):
   port 2's replay table), 96 (the HOLD case of port 5's receiver), 97 and
   101 (reset constants in port 0's and port 6's router): 96, 97 and 101 are
   the survivors of release 1.2's run above; 13 and 16 are new draws.
+
+Release 1.4
+-----------
+
+Release 1.4 keeps release 1.3's RTL and testbench. Its sign-offs, in the
+``make signoff`` run of ``release_1_4.rst``, gave the same bench, coverage
+and mutant results as release 1.3's table above (bench 18 of 18 and 32 of
+32; line and branch coverage 99.8% / 99.3% and 99.6% / 98.6%; mutants 30 of
+30 and 28 of 30, in control logic 18 of 20 and 17 of 20), with the same
+survivors: partition 92 and 105, top 13, 16, 96, 97 and 101. The bench runs
+took 58 s and 61 s in all inside those sign-offs, which shared the machine
+with other runs, and sign-off's bench check passed at both levels. None
+of the survivors has a new test yet.

@@ -139,11 +139,13 @@ set cts(test_select) test_mode
 # In shift mode, held back to the partitions' latest, the paths out of the
 # partitions missed hold on 1,480 endpoints after routing, and 5,353 of the
 # top's 13,117 hold buffers hung straight on partition outputs, while the
-# paths into the partitions needed none (run top_route 31): the top's
-# registers stay at least 55 ps ahead of the partitions' latest. At 20 ps
-# (two feed buffers more) the ECO's first round still put 3,556 hold buffers
-# on shift paths out of the partitions into the top's registers behind clock
-# gates, which came after the partitions' in shift mode (run top_route 37)
+# paths into the partitions needed none (run top_route 31): the feed pins
+# take buffers only while the top's registers come more than 55 ps, plus
+# half a buffer, ahead of the partitions' latest (two buffers, 51.0 ps ahead,
+# in run top_route 44's tree step). At 20 ps (two feed buffers more) the
+# ECO's first round still put 3,556 hold buffers on shift paths out of the
+# partitions into the top's registers behind clock gates, which came after
+# the partitions' in shift mode (run top_route 37)
 set cts(balance) {
   {core_clk 0 {usw_port/core_clk fakeregfile_128x64/wclk fakeregfile_128x64/rclk}}
   {scan_clk 1 {usw_port/scan_clk} {u_core_clock_mux.u_mux/A1 u_cfg_clock_mux.u_mux/A1} 55}
